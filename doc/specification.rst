@@ -96,7 +96,9 @@ VMASK to the result of its compare (1 for true). No other operation changes
 the condition codes. Condition codes are cleared when a thread starts.
 
 An operation uses the constant when VOP reads B and BSEL is 1, or when VOP is
-MAD and BSEL is 0. MOV reads A only. A word reads at most two registers (RA
+MAD and BSEL is 0. MOV reads A only. Negation flips the sign of a nonzero
+value only, so a negated zero stays all zeros. The constant operand reads
+0.0 in every word that fetches no constant. A word reads at most two registers (RA
 and RB) and at most one constant. In BRA and CALL words CADDR holds the
 target, so the constant operand reads as 0.0 and no constant is fetched.
 
@@ -132,8 +134,9 @@ FLOW   Name     Action
 
 The condition of BRA and CALL is held in SWZB. Bit 13 set makes the word
 unconditional. Otherwise the condition holds when the condition code of
-component SWZB[7:6] (bits 12:11) equals bit 10. A conditional BRA or CALL
-waits at issue until no compare is in flight.
+the component in bits 12:11 (0 x to 3 w) equals bit 10. A conditional BRA or CALL
+waits at issue until no compare is in flight. A compare in W counts as done,
+since its condition codes are forwarded to the branch test.
 
 The stack has four entries and is shared by CALL and LOOP. CALL pushes
 with a count of 1, and RET pops the top entry whatever pushed it. A push onto a
@@ -141,12 +144,15 @@ full stack, a RET or ENDLOOP on an empty stack, and sequential execution past
 address 511 each end the thread as END does and set the tile's fault flag
 (section 5.6). The faulting word's own slots still execute, and no jump is
 taken. Branch and call targets are 9 bits, so every target lies in the store.
+A CALL at address 511 pushes the return address 512, and a RET to it faults
+as sequential execution past 511 does. A LOOP at address 511 faults.
 
 2.5 Programs and registers
 --------------------------
 
 Programs use registers 0 to ``NUM_REGS`` - 1. A register index at or above
-``NUM_REGS`` reads 0.0 and is not written. Registers keep their contents
+``NUM_REGS`` reads 0.0 and is not written. A compare whose VDST is out of
+range still sets the condition codes. Registers keep their contents
 between threads, except those that the feeder preloads.
 
 3. Arithmetic
@@ -271,12 +277,13 @@ C      Constant request from a flip-flop, ahead of issue (section 4.3)
 I      Issue: scoreboard, flow control, stack, condition-code test
 O      Register read, bypass, swizzle, negate, operand select with the
        buffered constant
-M1     Significand products (first half), exponent sums; scalar reduction
-       and table look-up
-M2     Significand products (second half), leading bits, largest exponent;
-       scalar interpolation product
-E1     Alignment to the largest term and truncation; scalar interpolation sum
-E2     Carry-save sum and final add
+M1     Significand products reduced to two rows, exponent sums, compares;
+       scalar reduction and table look-up
+M2     Final product add, largest exponent, alignment distances; scalar
+       interpolation product
+E1     Alignment, truncation and carry-save sum of the terms; scalar
+       interpolation sum
+E2     Final add, magnitude and leading-zero count
 N      Normalize, round, saturate or flush, compare results and condition
        codes
 W      Register writes, one port for each slot
@@ -473,4 +480,6 @@ flip-flops and chain 5 its ``pclk`` flip-flops. ``scan_en`` selects shift.
 
 Clock gates are instantiated through ``vsp_clock_gate`` (on
 ``sg13g2_slgcp_1``), whose test enable is ``scan_en``. They gate the register
-file by register and component, and the pipeline registers by stage valid.
+file by register and component, the pipeline registers by stage valid, and
+the instruction queue and constant buffer by entry, since the kit has no
+flip-flop with an enable.
