@@ -7,7 +7,7 @@ package vsp_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  parameter int NUM_REGS   = 12;
+  parameter int NUM_REGS   = 8;
   parameter int NUM_TILES  = 4;
   parameter int QUEUE_SIZE = 8;
   parameter int STACK_SIZE = 4;
