@@ -136,7 +136,8 @@ The condition of BRA and CALL is held in SWZB. Bit 13 set makes the word
 unconditional. Otherwise the condition holds when the condition code of
 the component in bits 12:11 (0 x to 3 w) equals bit 10. A conditional BRA or CALL
 waits at issue until no compare is in flight. A compare in W counts as done,
-since its condition codes are forwarded to the branch test.
+since its condition codes are forwarded to the branch test. A BRA or CALL
+tests the condition codes as they were before its own word's compare.
 
 The stack has four entries and is shared by CALL and LOOP. CALL pushes
 with a count of 1, and RET pops the top entry whatever pushed it. A push onto a
@@ -420,8 +421,9 @@ and runs until the last output beat of its last vertex has been accepted on
 ``vout_``. STATUS.RUNNING shows it. While a draw runs, writes to the stores
 and to the draw settings (ENTRY, IN_MAP, OUT_MAP, DRAW) are dropped and set
 STATUS.ERR_WRITE. A DRAW write whose settings do not fit ``NUM_REGS``
-(IN_BASE + IN_COUNT or OUT_BASE + OUT_COUNT above ``NUM_REGS``, or a count
-of zero) is refused, sets STATUS.ERR_SETTINGS and starts no draw.
+(IN_BASE + IN_COUNT or OUT_BASE + OUT_COUNT above ``NUM_REGS``, or an
+IN_COUNT or OUT_COUNT of zero) is refused, sets STATUS.ERR_SETTINGS and
+starts no draw. A DRAW write of zero starts no draw and sets no error.
 
 ``vin_ready`` is low while no draw runs, while every vertex of the draw has
 been received, while the input buffer has no free slot for the next
