@@ -1,0 +1,40 @@
+include = "signoff/vsp_tile.limits.toml"
+design  = "designs/vsp_tile.json"
+patience = 2
+
+[files]
+synth = "build/vsp_tile/1_synth.v"
+odb   = "build/vsp_tile/final.odb"
+gds   = "build/vsp_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vsp_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vsp_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/vsp_tile.sdc"]
+
+# Port budgets of the tile, derived from the top's stage timing
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 2.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 2.5]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
