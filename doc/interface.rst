@@ -177,8 +177,8 @@ Register access during a core reset          A STATUS read is answered, with COR
 Register access during a peripheral reset    ``reg_ack`` stays low. An access in flight
                                              completes in the core or is dropped whole, and
                                              is not acknowledged
-STATUS read just after a peripheral reset    Waits until the front end's copy of STATUS has
-                                             been refreshed from the core
+STATUS read just after a peripheral reset    Answered by the core once the front end has left
+                                             reset
 Push onto a full stack, RET or ENDLOOP on    The thread ends, the tile's STATUS.FAULT bit is
 an empty stack, PC past address 511          set, and the vertex's outputs are still drained
 Vertex input and the feeder on the input     Order free. Throughput only

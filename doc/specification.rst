@@ -384,13 +384,19 @@ cycle.
 Each tile may send one constant request a cycle. The top captures the
 requests, and for each bank the arbiter picks one address and grants every
 tile whose request has that bank and address, so identical requests merge
-into one broadcast read. A tile that loses a bank is owed it from that loss
-until its next grant on that bank. Owed tiles are served first, oldest loss
-first (equal losses by the round-robin order), ahead of the round robin among
-tiles that are not owed. The round robin moves past the tile it served. No
-request that is sent again as section 4.3 requires waits more than four
-arbitration rounds. The reply to every request (grant or loss) returns on
-``const_ack`` two cycles after the top captured it. A granted constant is
+into one broadcast read. A tile that loses a bank is owed it for that lost
+request, which the top knows by its identifier, until the request is sent
+again and granted. Owed requests are served first, oldest loss first (equal
+losses by the round-robin order), ahead of the round robin among requests
+that are not owed. Newer requests of an owed tile rank below those of tiles
+that are not owed, and their grants do not clear the debt, because the tile
+sends newer requests before it learns of a loss. A debt is dropped at
+``ctl_start`` and when the tile moves to another epoch. The round robin moves
+past the tile it served. No request that is sent again as section 4.3
+requires waits more than four arbitration rounds, and an assertion in the
+arbiter checks it on every run. The reply to every request (grant or loss)
+is on the tile's ``const_ack`` pins two cycles after the request was on its
+``const_req`` pins. A granted constant is
 read in the next cycle, captured at the macro pins, and sent by the hub on
 the tile's ``load_`` bus in the cycle after.
 
@@ -427,7 +433,11 @@ starts no draw. A DRAW write of zero starts no draw and sets no error.
 
 ``vin_ready`` is low while no draw runs, while every vertex of the draw has
 been received, while the input buffer has no free slot for the next
-attribute, and while the core is in reset.
+attribute, and while the core is in reset. It is computed as if the beat on
+offer is taken, so it can drop for one cycle at the draw's last beat or when
+the buffer fills, even if that beat is not sent. While a draw runs, the held
+halves of IMEM writes and the held components of CONST writes are dropped
+too, with ERR_WRITE.
 
 5.6 Status and faults
 ---------------------
@@ -470,7 +480,27 @@ A peripheral reset alone resets the front end of the register port only, and
 the core keeps running. An access in flight then either completes in the
 core or is dropped whole, and it is not acknowledged.
 
-6.3 Scan and clock gating
+6.3 Register port crossing
+--------------------------
+
+The front end holds the address, data and direction of an access in
+registers that are not reset, and raises a request level that crosses to the
+core through ``vsp_sync``. The core performs the access once and raises an
+acknowledge level that crosses back through ``vsp_sync``, and read data is
+held while it crosses. The request drops once ``reg_ack`` rises, so the core
+never repeats an acknowledged access on its own. Each side's reset state
+reaches the other through a ``vsp_sync``, so the front end neither launches
+nor acknowledges while the core is in reset, and the core ignores the
+request while the front end is in reset. A STATUS read during a core reset is
+answered by the front end with the reset values, CORE_RESET set and
+``NUM_REGS``. Every other read, including STATUS after a peripheral reset, is
+answered by the core. If a core reset starts within two ``pclk`` cycles after
+``reg_ack`` rises, a write may be performed again after the reset without a
+second acknowledge. This is harmless, because the reset clears every
+register that such a write sets, except a store word, which is written again
+with the same data.
+
+6.4 Scan and clock gating
 -------------------------
 
 Scan is full. Every flip-flop is on a chain, and chains do not mix clock
