@@ -303,7 +303,7 @@ cycles before. A dependent word therefore issues 6 cycles after its producer.
 Instructions arrive in pairs (an even and an odd address) into an eight-entry
 instruction queue. A pair is requested only when the queue has room for it
 and for every pair already in flight. At most one pair request is sent in any
-two consecutive cycles. After a jump to an odd address the even word of the
+two consecutive cycles, and no pair beyond address 511 is requested. After a jump to an odd address the even word of the
 first pair is dropped.
 
 A taken BRA, CALL, RET or ENDLOOP jump, and an END, empty the queue and the

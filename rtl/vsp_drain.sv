@@ -148,9 +148,12 @@ module vsp_drain (
     write_data <= reply_data;
   end
 
+  // Checked out of reset only, since the flops start at random in gate runs
   always_ff @(posedge clk) begin
-    assert (!stage_valid[2] | ((drain_valid & stage_select[2]) != 4'd0))
-      else $error("drain reply missing");
+    if (rst_n) begin
+      assert (!stage_valid[2] | ((drain_valid & stage_select[2]) != 4'd0))
+        else $error("drain reply missing");
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -69,8 +69,10 @@ module vsp_hub (
 
   // The feeder preloads idle tiles only, and idle tiles expect no constant
   always_ff @(posedge clk) begin
-    assert ((const_gnt & preload_hit) == 4'd0)
-      else $error("preload and constant meet on one load bus");
+    if (rst_n) begin
+      assert ((const_gnt & preload_hit) == 4'd0)
+        else $error("preload and constant meet on one load bus");
+    end
   end
 
 endmodule

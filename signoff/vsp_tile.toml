@@ -7,6 +7,13 @@ synth = "build/vsp_tile/1_synth.v"
 odb   = "build/vsp_tile/final.odb"
 gds   = "build/vsp_tile/final.gds"
 
+# The bench runs the tile where it stands in the top, with the top's memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vsp_tile.sdc"]

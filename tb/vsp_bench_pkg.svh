@@ -43,6 +43,7 @@ package vsp_bench_pkg;
   localparam int  LONG_CHAIN        = 16;
   localparam real LINK_LIMIT        = 10.0;
   localparam real WORD_LIMIT        = 2.0;
+  localparam int  LONE_END_ROUNDS   = 4;
 
   // ---------------------------------------------------------------------------
   // Test values
@@ -76,6 +77,11 @@ package vsp_bench_pkg;
     32'h417FFF80, 32'h437FFF80, 32'h477FFF80, 32'h4F7FFF80, 32'h5F7FFF80, 32'h3D800080,
     32'h3B800080, 32'h37800080, 32'hAF800080, 32'h40FFFF80
   };
+
+  // FP24 pairs whose product by 1 + 2^-16 nearly cancels
+  localparam int NEAR_CANCEL_COUNT = 3;
+  localparam logic [23:0] NEAR_CANCEL_A [NEAR_CANCEL_COUNT] = '{24'h3F5A10, 24'h3C8B1D, 24'h42C45D};
+  localparam logic [23:0] NEAR_CANCEL_C [NEAR_CANCEL_COUNT] = '{24'hBF5B00, 24'hBC8B24, 24'hC2C487};
 
   class vsp_bench;
 
@@ -784,7 +790,16 @@ package vsp_bench_pkg;
         arith_vertex(v % 6, inputs);
         queue_vertex(inputs);
       end
-      run_queued(36);
+
+      // MAD of R0.w by 1 + 2^-16 that nearly cancels R2.w. These leave a
+      // carry out of the four lowest bits of the final add in the w lane.
+      for (int v = 0; v < NEAR_CANCEL_COUNT; v++) begin
+        arith_vertex(5, inputs);
+        inputs[0][127:96] = fp24_to_fp32(NEAR_CANCEL_A[v]);
+        inputs[2][127:96] = fp24_to_fp32(NEAR_CANCEL_C[v]);
+        queue_vertex(inputs);
+      end
+      run_queued(36 + NEAR_CANCEL_COUNT);
 
       // Compares, MIN and MAX
       words = {};
@@ -1095,6 +1110,11 @@ package vsp_bench_pkg;
       run_flow_draw(511, 2, 2, 1, -1.0, 1.0);
       write_word(510, asm_word(.vop(VOP_ADD), .vdst(2), .vmask(15), .ra(0), .rb(1)));
       run_flow_draw(510, 2, 2, 3, -1.0, 1.0);
+
+      // A lone END word with only a scalar write, at the last address, so
+      // that no other word or pair keeps the tile busy
+      write_word(511, asm_word(.ra(1), .sop(SOP_RCP), .sdst(2), .smask(15), .scomp(2), .flow(FLOW_END)));
+      run_flow_draw(511, 2, 1, 8, -1.0, 1.0);
 
       // Fault flags are cleared for the next thread
       run_flow_draw(64, 2, 4, 8, -1.0, 1.5);
@@ -1462,6 +1482,7 @@ package vsp_bench_pkg;
 
     task test_core_reset();
       logic [31:0] value;
+      logic [31:0] expected;
       real         offset;
       bit          acked;
 
@@ -1529,6 +1550,16 @@ package vsp_bench_pkg;
             pulse_core_reset(150.0 + 20.0 * k);
           end
         join
+
+        // A STATUS read still in flight when the reset starts is answered by
+        // the front end during the reset, not by the core after it
+        if (k % 2 == 1) begin
+          expected = idle_status(k < 6 ? (32'd1 << STATUS_CORE_RESET) : 32'h0);
+          if (value !== expected)
+            report_error($sformatf("STATUS read with a core reset %s reg_ack gives %08h, expected %08h",
+                                   k < 6 ? "before" : "after", value, expected));
+        end
+
         reg_read32(ADDR_IN_MAP, value);
         if (value !== 32'h0 && value !== 32'h030 + 32'(k) && k % 2 == 0)
           report_error($sformatf("IN_MAP reads %08h after a write cut by a core reset", value));
@@ -1832,9 +1863,23 @@ package vsp_bench_pkg;
       cycles = last_vout_cycle - first_vin_cycle;
     endtask
 
+    // One vertex whose input is its output
+    task time_lone_end(input int entry, output longint cycles);
+      beat_t inputs [16];
+      configure(entry, 0, 1, 0, 1);
+      for (int i = 0; i < 16; i++)
+        inputs[i] = '0;
+      inputs[0] = uniform_beat(-2.0, 2.0);
+      queue_vertex(inputs);
+      run_queued(1);
+      cycles = last_vout_cycle - first_vin_cycle;
+    endtask
+
     task test_latency();
       longint short_cycles;
       longint long_cycles;
+      longint low_fastest;
+      longint top_slowest;
       real    per_link;
       for (int scalar = 0; scalar < 2; scalar++) begin
         load_chain(0, SHORT_CHAIN, scalar);
@@ -1861,6 +1906,24 @@ package vsp_bench_pkg;
           report_error($sformatf("independent words of kind %0d cost %0.2f cycles each, limit %0.1f",
                                  kind, per_link, WORD_LIMIT));
       end
+
+      // A lone END at the top of the store has no pair past address 511 to
+      // wait for, so it must finish sooner than one lower down, which waits
+      // for the pairs fetched behind it.
+      write_word(250, asm_word(.flow(FLOW_END)));
+      write_word(511, asm_word(.flow(FLOW_END)));
+      low_fastest = 0;
+      top_slowest = 0;
+      for (int r = 0; r < LONE_END_ROUNDS; r++) begin
+        time_lone_end(250, short_cycles);
+        time_lone_end(511, long_cycles);
+        low_fastest = (r == 0 || short_cycles < low_fastest) ? short_cycles : low_fastest;
+        top_slowest = long_cycles > top_slowest ? long_cycles : top_slowest;
+      end
+      $display("latency: lone END at 250 in %0d cycles or more, at 511 in %0d cycles or fewer",
+               low_fastest, top_slowest);
+      if (top_slowest >= low_fastest)
+        report_error("a thread ending at address 511 waits for pairs fetched past the store");
     endtask
 
     // -------------------------------------------------------------------------
@@ -1868,9 +1931,14 @@ package vsp_bench_pkg;
     // -------------------------------------------------------------------------
     task apply_reset();
       logic [31:0] status;
+
+      // Both resets fall after time zero and before the first clock edge.
+      // A reset that is low from the start gives the asynchronous resets no
+      // edge, so flip-flops would keep their initial values until a clock.
+      #(1.0);
       vif.rst_n  = 1'b0;
       vif.prst_n = 1'b0;
-      #(60.0);
+      #(59.0);
       checks_armed = 1'b1;
       #(37.3);
       vif.prst_n = 1'b1;

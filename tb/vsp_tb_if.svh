@@ -6,8 +6,8 @@ interface vsp_tb_if;
 
   logic         clk;
   logic         pclk;
-  logic         rst_n      = 1'b0;
-  logic         prst_n     = 1'b0;
+  logic         rst_n      = 1'b1;
+  logic         prst_n     = 1'b1;
   logic         test_mode  = 1'b0;
   logic         vin_valid  = 1'b0;
   logic         vin_ready;
