@@ -1,0 +1,133 @@
+# =============================================================================
+# Makefile : synthesis and placement of the tile and the top
+# =============================================================================
+
+THREADS        ?= 4
+RTL_DIR        ?= rtl
+EXTRA_SETTINGS ?=
+YOSYS          ?= yosys
+OPENROAD       ?= openroad
+
+BUILD   ?= build
+SCRIPTS := flow/scripts
+SHELL   := /bin/bash
+
+export THREADS RTL_DIR EXTRA_SETTINGS BUILD
+export TMPDIR ?= /tmp
+
+RTL_FILES   := $(sort $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/*.svh))
+EXTRA_FILES := $(if $(EXTRA_SETTINGS),$(EXTRA_SETTINGS))
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+TILE_VIEWS := $(BUILD)/vsp_tile/vsp_tile.lef \
+              $(BUILD)/vsp_tile/vsp_tile_slow.lib \
+              $(BUILD)/vsp_tile/vsp_tile_typ.lib \
+              $(BUILD)/vsp_tile/vsp_tile_fast.lib
+
+.PHONY: all tile top clean-tile clean-top check check-settings check-cases ci-tile FORCE
+.DELETE_ON_ERROR:
+
+all: top
+
+# -----------------------------------------------------------------------------
+# Stages of one level: $(1) design, $(2) short name, $(3) inputs of every
+# OpenROAD stage beyond the common ones
+# -----------------------------------------------------------------------------
+run_stage = mkdir -p $(BUILD)/$(1)/logs && \
+  $(4) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+  -exit $(SCRIPTS)/$(2).tcl >$(BUILD)/$(1)/logs/$(3).log 2>&1 || \
+  { tail -40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+
+define level
+$(1)_DIR    := $(BUILD)/$(1)
+$(1)_COMMON := $(SCRIPTS)/common.tcl constraints/$(1).sdc $(SIGNOFF_SDC) $(EXTRA_FILES) $(3)
+
+$$($(1)_DIR)/1_synth.sum: $(RTL_FILES) $(SCRIPTS)/synth.tcl $(EXTRA_FILES) FORCE
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/$(1).tcl:Synthesis
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.sum
+	mkdir -p $$($(1)_DIR)/logs
+	DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) $(YOSYS) -q -l $$($(1)_DIR)/logs/1_synth.log -c $(SCRIPTS)/synth.tcl >/dev/null
+
+$$($(1)_DIR)/2_floorplan.sum: $$($(1)_DIR)/1_synth.v $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/slices.tcl $$($(1)_COMMON) FORCE
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/$(1).tcl:Floorplan,Slices
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.sum
+	$$(call run_stage,$(1),floorplan,2_floorplan)
+
+$$($(1)_DIR)/3_scan.sum: $$($(1)_DIR)/2_floorplan.odb $(SCRIPTS)/scan.tcl $$($(1)_COMMON) FORCE
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/$(1).tcl:Scan
+$$($(1)_DIR)/3_scan.odb: $$($(1)_DIR)/3_scan.sum
+	$$(call run_stage,$(1),scan,3_scan)
+
+$$($(1)_DIR)/4_pdn.sum: $$($(1)_DIR)/3_scan.odb $(SCRIPTS)/pdn.tcl $$($(1)_COMMON) FORCE
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/$(1).tcl:Power
+$$($(1)_DIR)/4_pdn.odb: $$($(1)_DIR)/4_pdn.sum
+	$$(call run_stage,$(1),pdn,4_pdn)
+
+$$($(1)_DIR)/5_gpl.sum: $$($(1)_DIR)/4_pdn.odb $(SCRIPTS)/global_place.tcl $(SCRIPTS)/stitch.tcl $(SCRIPTS)/slices.tcl $$($(1)_COMMON) FORCE
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/$(1).tcl:Synthesis,Scan,Placement,Slices
+$$($(1)_DIR)/5_gpl.odb: $$($(1)_DIR)/5_gpl.sum
+	$$(call run_stage,$(1),global_place,5_gpl)
+
+$$($(1)_DIR)/6_place.sum: $$($(1)_DIR)/5_gpl.odb $(SCRIPTS)/detail_place.tcl $(SCRIPTS)/images.tcl $(SCRIPTS)/picture.py $$($(1)_COMMON) FORCE
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) flow/$(1).tcl:Synthesis,Placement,Slices
+$$($(1)_DIR)/6_place.odb: $$($(1)_DIR)/6_place.sum
+	$$(call run_stage,$(1),detail_place,6_place)
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-scan $(2)-pdn $(2)-gpl $(2)-place
+$(2)-synth:     $$($(1)_DIR)/1_synth.v
+$(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(2)-scan:      $$($(1)_DIR)/3_scan.odb
+$(2)-pdn:       $$($(1)_DIR)/4_pdn.odb
+$(2)-gpl:       $$($(1)_DIR)/5_gpl.odb
+$(2)-place:     $$($(1)_DIR)/6_place.odb
+
+clean-$(2):
+	rm -rf $$($(1)_DIR)
+endef
+
+$(eval $(call level,vsp_tile,tile,))
+$(eval $(call level,vsp_top,top,$(TILE_VIEWS)))
+
+tile: tile-views
+top: top-place
+
+# -----------------------------------------------------------------------------
+# Tile views for the top: one OpenROAD session for each corner
+# -----------------------------------------------------------------------------
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)
+
+$(BUILD)/vsp_tile/views.sum: $(BUILD)/vsp_tile/6_place.odb $(SCRIPTS)/views.tcl $(vsp_tile_COMMON) FORCE
+	@$(SCRIPTS)/stamp.sh $@ $(filter-out FORCE,$^) flow/vsp_tile.tcl:
+$(BUILD)/vsp_tile/vsp_tile.lef: $(BUILD)/vsp_tile/views.sum
+	$(call run_stage,vsp_tile,views,views_lef,CORNER=lef)
+$(BUILD)/vsp_tile/vsp_tile_%.lib: $(BUILD)/vsp_tile/views.sum
+	$(call run_stage,vsp_tile,views,views_$*,CORNER=$*)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+CHECK := $(OPENROAD) -no_init -no_splash -threads 1 -exit
+
+check: check-settings check-cases
+
+check-settings:
+	DESIGN=vsp_tile $(CHECK) scripts/check_floorplan.tcl
+	DESIGN=vsp_top $(CHECK) scripts/check_floorplan.tcl
+
+# Each bad input must make the check fail. A case's name starts with its
+# level.
+check-cases:
+	@for case in tests/cases/*.tcl; do \
+	  design=$$(basename $$case | cut -d. -f1); \
+	  if DESIGN=$$design EXTRA_SETTINGS=$$case $(CHECK) scripts/check_floorplan.tcl >/dev/null 2>&1; then \
+	    echo "$$case: passed the check"; exit 1; \
+	  else echo "$$case: rejected"; fi; \
+	done
+
+# The tile through global placement, then its database checks.
+ci-tile: $(BUILD)/vsp_tile/5_gpl.odb check
+	DESIGN=vsp_tile ODB=$(BUILD)/vsp_tile/5_gpl.odb $(CHECK) scripts/check_floorplan.tcl
+	DESIGN=vsp_tile ODB=$(BUILD)/vsp_tile/5_gpl.odb $(CHECK) scripts/check_slices.tcl
+
+FORCE:

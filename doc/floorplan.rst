@@ -1,0 +1,416 @@
+=====================================
+Bayou-VSP floorplan
+=====================================
+
+1. Design
+=========
+
+The array is built in two levels. The shader tile ``vsp_tile`` is placed and
+routed once and used four times as a hard block. The top ``vsp_top`` holds the
+four tiles in a row along its south edge and the 12 SRAM macros in three rows
+above them. A horizontal channel, the spine, separates the tiles from the
+first macro row and carries the hub, the constant arbiter and the feeder.
+Every SRAM sits in R0 with its pins on its south edge, so each macro row faces
+the channel below it.
+
+The tile routes on Metal1 to Metal4. The top routes signals up to Metal5 and
+keeps TopMetal1 and TopMetal2 for its power grid. Metal1, Metal3 and Metal5
+run east to west, Metal2 and Metal4 north to south. An SRAM blocks Metal1 to
+Metal4 over its whole area, so a net that crosses a macro row from north to
+south does so through a gap between macros, on Metal2 and Metal4.
+
+All sizes are multiples of the cell site (0.48 um) in x and of the row
+(3.78 um) in y, and the routing tracks follow the cells' own grid: 0.48 um in
+x and 0.42 um in y on Metal1 to Metal5.
+
+2. Tile
+=======
+
+2.1 Size
+--------
+
+The tile's width is fixed by the top, where one instruction macro (784.48 um)
+sits over each tile and the tile row sets the die width (section 3.1). Its
+height follows from the cell area at 58% utilization. The area is counted as
+placement starts, with scan flip-flops in, the synthesis buffers removed and
+the tie cells shared, as listed in the table below (synthesis of the complete
+RTL with ``NUM_REGS`` = 8).
+
+==========================================  ============  ==============
+Item                                        Count         Area (um2)
+==========================================  ============  ==============
+Cells after synthesis                       47,804        610,924
+Synthesis buffers, removed                  10,924        100,505
+Cells without buffers                       36,880        510,419
+Flip-flops (scan adds 14.52 um2 each)       4,538         65,870
+Tie cells, up to eight loads each           937           6,800
+Area at placement                                         583,100
+==========================================  ============  ==============
+
+At 58% the core needs 1,005,300 um2. With a core width of 818.40 um (the die
+less two sites at each side) that is 1,228.4 um, which the 326 rows of a
+1,232.28 um core round to 57.8%. One row is left free at the south and north
+edges. The sizes are listed in the table below.
+
+==================  ===================  =====================
+Item                Die                  Core
+==================  ===================  =====================
+Width (um)          820.32               818.40
+Height (um)         1,239.84             1,232.28
+Area (um2)          1,017,066            1,008,498
+==================  ===================  =====================
+
+2.2 Bit slices
+--------------
+
+The datapath is laid out in five columns, from west to east ``x``, ``y``,
+``s``, ``z`` and ``w``. Columns ``x``, ``y``, ``z`` and ``w`` hold that
+component's register-file bits, operand registers and vec4 pipeline
+registers. Column ``s`` holds the dot-product reduction and the scalar
+function unit. A band along the north edge holds the sequencer, the
+instruction queue, the constant buffer, decode, the destination pipe and the
+port registers, next to the pins.
+
+Each region is sized by its share of the cell area, taken from a synthesis
+that keeps the hierarchy. The vec4 unit counts 90% to its lanes and 10% to
+the reduction, and the operand stage 75% to the lanes. The shares and the
+resulting sizes are listed in the table below.
+
+==========  ===============================================  =======  ==================  ===========
+Region      Units                                            Share    Size (um)           Flip-flops
+==========  ===============================================  =======  ==================  ===========
+Band        Sequencer, queue, constants, destination, ports  21.1%    818.40 x 260.82     1,884
+x, y, z, w  Register file, operands, vec4 pipeline, each     16.0%    165.60 x 971.46     593 each
+s           Scalar unit, reduction, scalar operand           15.0%    156.00 x 971.46     282
+==========  ===============================================  =======  ==================  ===========
+
+The columns span x = 0.96 to 166.56, 332.16, 488.16, 653.76 and 819.36 um.
+The band starts at y = 975.24 um.
+
+Flip-flops are assigned to a region by name. Names in the register file carry
+the component, names of vec4 pipeline arrays carry the lane as their first
+index, and 96-bit vectors hold component k in bits 24k+23 to 24k. A first
+global placement shows where each flip-flop wants to sit. Each region's
+flip-flops are then moved into the region with their order kept, put on legal
+sites, filling at most 60% of any row's length within the region, and fixed.
+The rest of the logic is placed around them. In the band 56% of the row
+length goes to flip-flops, in a lane column 23% and in ``s`` 12%.
+
+2.3 Pins
+--------
+
+Every signal pin is on the north edge, on Metal2, at least two tracks apart.
+The pins are grouped by interface in the order listed in the table below,
+which follows the top. The fetch group lies under the tile's opening in macro
+row 1, and the hub group faces the centre of the spine. Tiles 2 and 3 are
+mirrored at the top, so the same order serves all four.
+
+==========  ===================================================  =====  ===============
+Group       Ports                                                Pins   x range (um)
+==========  ===================================================  =====  ===============
+Fetch       ``fetch_*``                                          144    30 to 230
+Control     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        11     380 to 460
+            ``scan_out``
+Hub         ``load_*``, ``const_*``, ``ctl_*``, ``drain_*``       242    540 to 810
+==========  ===================================================  =====  ===============
+
+2.4 Power grid
+--------------
+
+Metal1 rails (0.44 um) follow the rows, and Metal4 straps carry them north to
+south. The straps are 1.60 um wide, VDD and VSS 25.2 um apart, one pair every
+50.4 um, and they are the tile's supply pins. They take about 9% of the
+Metal4 tracks. The top feeds them over their whole length from Metal5, so the
+drop within the tile is that along the rails between straps. A vectorless
+estimate of the placed tile gives 113 mW (typical corner, 10% input
+activity), and a rail of 0.30 ohm/um between straps 50.4 um apart then drops
+less than 0.1 mV, against 12 mV (1.0%).
+
+2.5 Port budgets
+----------------
+
+Every tile port is a flip-flop at both ends, so each path between the levels
+is one cycle of wire at the top. The longest are the ``load_`` buses from the
+hub at the centre of the spine to the outer tiles, about 1.7 mm. The share of
+the 7.5 ns cycle outside the tile is made up as listed in the table below,
+for the slow corner.
+
+=============================================  ==========
+Part of the path outside the tile              Time (ns)
+=============================================  ==========
+Clock to output of the hub flip-flop           0.45
+1.7 mm on Metal3 and Metal5, four repeaters    1.00
+Clock skew between the levels                  0.50
+5% derate on the above                         0.10
+Total                                          2.05
+=============================================  ==========
+
+An input delay of 5.0 ns therefore leaves the top about 3 ns for detours and
+hold buffers, and the tile 2.28 ns (after 0.22 ns of uncertainty) from pin to
+register. Outputs are treated alike. Reset and scan enable reach every
+flip-flop of the tile, so they get a larger share inside. The top drives the
+reset from its synchronizer and gives scan enable 1.0 ns at its own pin, so
+that both reach every tile within 2.5 ns. The budgets are listed in the table
+below, against the mean clock arrival at the tile's registers.
+
+=================================  ===========  ===========  ==========
+Ports                              Max (ns)     Min (ns)     Inside
+=================================  ===========  ===========  ==========
+Data inputs                        5.0          0.0          2.28
+Data outputs                       5.0          0.0          2.28
+``rst_n``, ``scan_en``             2.5          0.0          4.78
+=================================  ===========  ===========  ==========
+
+3. Top
+======
+
+3.1 Die and rows
+----------------
+
+The die is as wide as the tile row: four tiles of 820.32 um with channels of
+29.76 um, 3,370.56 um in all. The rows from south to north are listed in the
+table below. Macro rows start on a cell-row boundary, so that the channels
+keep whole rows.
+
+=================  ===============  ============  ============================================
+Row                y (um)           Height (um)   Contents
+=================  ===============  ============  ============================================
+Tiles              0 to 1,239.84    1,239.84      ``u_tile0`` to ``u_tile3``
+Spine              to 1,421.28      181.44        Hub, constant arbiter and capture, feeder
+Row 1              to 1,540.06      118.78        Constant store, four 256x48 macros
+Channel 2          to 1,632.96      92.90         Fetch capture, drain write stage
+Row 2              to 1,751.74      118.78        Instruction banks, four 256x64 macros
+Channel 3          to 1,821.96      70.22         Vertex input and output, register port
+Row 3              to 1,940.74      118.78        Input and output buffers, register port
+=================  ===============  ============  ============================================
+
+The die is 3,370.56 by 1,940.74 um (6.54 mm2), and the core is the die up to
+the last whole row (1,939.14 um).
+
+3.2 Macros
+----------
+
+The macros are placed as listed in the table below, by lower-left corner.
+
+==============================================  ==========  ==========  ======
+Instance                                        x (um)      y (um)      Orient
+==============================================  ==========  ==========  ======
+``u_tile0``                                     0.00        0.00        R0
+``u_tile1``                                     850.08      0.00        R0
+``u_tile2``                                     1,700.16    0.00        MY
+``u_tile3``                                     2,550.24    0.00        MY
+``u_const_store.g_bank[0].u_low``               319.52      1,421.28    R0
+``u_const_store.g_bank[1].u_low``               992.80      1,421.28    R0
+``u_const_store.g_bank[0].u_high``              1,781.28    1,421.28    R0
+``u_const_store.g_bank[1].u_high``              2,454.56    1,421.28    R0
+``u_fetch_a.u_bank_even``                       0.00        1,632.96    R0
+``u_fetch_a.u_bank_odd``                        786.88      1,632.96    R0
+``u_fetch_b.u_bank_even``                       1,799.20    1,632.96    R0
+``u_fetch_b.u_bank_odd``                        2,586.08    1,632.96    R0
+``u_vertex_in.u_buffer_low``                    0.00        1,821.96    R0
+``u_vertex_in.u_buffer_high``                   656.64      1,821.96    R0
+``u_drain.u_buffer_low``                        2,117.44    1,821.96    R0
+``u_drain.u_buffer_high``                       2,774.08    1,821.96    R0
+==============================================  ==========  ==========  ======
+
+Both low halves of the constant store sit west of the centre and both high
+halves east of it, so each half of the write data runs to one side only. The
+instruction banks of a copy sit over its two tiles. In row 3 the input buffer
+pair takes the west end and the output buffer pair the east end, with 864 um
+between them for the register port.
+
+3.3 Nets through the macro rows
+-------------------------------
+
+The buses that leave the spine northward, or run between channels, are listed
+in the table below with their nets. The hub side of each tile (``const_``,
+``load_``, ``drain_`` and ``ctl_``, 242 nets) stays in the spine.
+
+==========================  ========================================  ======  ============================
+Bus                         Between                                   Nets    Crosses
+==========================  ========================================  ======  ============================
+Fetch, each tile            Tile and its fetch copy                   144     Row 1, opening or gap 1, 3
+Fetch seen, each tile       Fetch copy and constant arbiter           4       Row 1, with the fetch bus
+Instruction write           Register port and instruction banks       74      Row 2, centre
+Constant write              Register port and constant store          106     Rows 2 and 1, centre
+Preload                     Input buffer and hub, with the feeder's   109     Rows 2 and 1, centre
+                            13 handshake nets
+Drain                       Drain register and output buffer          105     Rows 2 and 1, centre
+Control                     Register port, drain queue, feeder,       64      Rows 2 and 1, centre
+                            tiles, reset and scan enable
+==========================  ========================================  ======  ============================
+
+Each tile's instruction pairs come down through the opening or gap nearest
+it: tile 0 and tile 3 through the openings at the ends of row 1, tiles 1 and 2
+through gaps 1 and 3. Everything between row 3 and the spine passes the
+centre of rows 2 and 1, right above the hub. The instruction write and the
+constant write share their 9 address nets, so row 2's centre carries 74 + 97
++ 109 + 105 + 64 = 449 nets and row 1's centre 106 + 109 + 105 + 64 = 384.
+
+Each gap is sized so that its nets take at most half of its Metal2 and
+Metal4 tracks. The gaps are listed in the table below.
+
+======  ============  =========================  ===========  ========  =====  ======
+Row     Gap           x (um)                     Width (um)   Tracks    Nets   Use
+======  ============  =========================  ===========  ========  =====  ======
+1       West          0 to 319.52                319.52       1,330     148    11%
+1       Gap 1         916.00 to 992.80           76.80        320       148    46%
+1       Centre        1,589.28 to 1,781.28       192.00       800       384    48%
+1       Gap 3         2,377.76 to 2,454.56       76.80        320       148    46%
+1       East          3,051.04 to 3,370.56       319.52       1,330     148    11%
+2       Centre        1,571.36 to 1,799.20       227.84       948       449    47%
+======  ============  =========================  ===========  ========  =====  ======
+
+Row 2 has 211.52 um of free width in all (the die less four 784.48 um
+macros). Its crossings need 216 um at half the tracks, so the tile was
+widened to 820.32 um, which gives 232.64 um, and nearly all of it forms the
+centre gap. The two outer gaps of row 2 are 2.40 um and carry nothing.
+
+3.4 Spine and channels
+----------------------
+
+The spine's busiest cut is at the west end of tile 1's hub pins (x = 1,390 um)
+and its mirror image in the east. The nets across it are listed in the table
+below. They must take at most 55% of the spine's Metal3 and Metal5 tracks.
+
+====================================================  ======
+Nets across the cut                                   Nets
+====================================================  ======
+Hub side of tile 0                                    242
+Write data, low half of the constant store            48
+Write address and enable                              10
+Read data of the west low macro, and 67% of the next  80
+Row address and read enable, two macros               18
+Clock, reset, scan enable and tile 0 scan chains      11
+Total                                                 409
+====================================================  ======
+
+At 181.44 um the spine has 432 tracks on each layer, and the cut takes 47% of
+them. The margin allows for the via stacks under the TopMetal1 straps.
+
+Channel 2 also carries nets along its length. Between the two banks of a
+fetch copy they are the even and odd data on their way to the far tile (64
+each), the instruction write (74), both tiles' requests (24) and the bank
+address (11), 237 nets. At 92.90 um the channel has 442 Metal3 and Metal5
+tracks, and these take 54%. Channel 3 carries at most 131 nets along its
+length (preload, handshakes and draw settings in the west, drain and output
+state in the east), 39% of its 334 tracks.
+
+3.5 Register regions
+--------------------
+
+The placer knows nothing of the rows' gaps, and left to itself it puts the
+fetch capture registers in the spine and the drain's write stage in channel
+2 under the macros, so that their buses cross the macros where no vertical
+track exists. The registers that serve macro pins are therefore fixed in
+regions, in the same way as the tile's bit slices (section 2.2), and the
+logic is placed around them. The regions are listed in the table below.
+
+==========  ==============================  ================================  ================================
+Region      x (um)                          y (um)                            Registers
+==========  ==============================  ================================  ================================
+Fetch A     0 to 1,400.00                   1,540.06 to 1,632.96 (channel 2)  ``u_fetch_a``
+Centre      1,400.00 to 1,970.00            1,540.06 to 1,632.96 (channel 2)  ``u_drain`` write stage
+Fetch B     1,970.00 to 3,370.56            1,540.06 to 1,632.96 (channel 2)  ``u_fetch_b``
+Input       0 to 1,253.12                   1,751.74 to 1,821.96 (channel 3)  ``u_vertex_in``
+Port        1,253.12 to 2,117.44            1,751.74 to 1,940.74              ``u_reg_front``, ``u_reg_core``
+Output      2,117.44 to 3,370.56            1,751.74 to 1,821.96 (channel 3)  ``u_drain`` output queue
+==========  ==============================  ================================  ================================
+
+The centre gaps of rows 1 and 2 are kept free of cells by placement
+blockages, so that all their tracks serve the buses of section 3.3. The hub,
+the constant arbiter and capture and the feeder are left free, and settle in
+the spine.
+
+3.6 Pins
+--------
+
+The top's pins are listed in the table below. Vertex ports sit at the height
+of channel 3, beside the buffers that they feed. The clock enters at the
+centre of the north edge, above the centre gaps of the macro rows.
+
+================================================  ======  ===========  ====================
+Ports                                             Edge    Layers       Range (um)
+================================================  ======  ===========  ====================
+``vin_*``                                         West    M3, M5       y 1,754 to 1,819
+``vout_*``                                        East    M3, M5       y 1,754 to 1,819
+``reg_*``, ``pclk``, ``prst_n``                   North   M2, M4       x 1,270 to 1,640
+``clk``                                           North   M4           x 1,685.28
+``rst_n``, ``scan_*``, ``test_mode``              North   M2, M4       x 1,730 to 2,100
+================================================  ======  ===========  ====================
+
+3.7 Power grid
+--------------
+
+The standard cells have Metal1 rails joined to TopMetal1 straps, and TopMetal1
+and TopMetal2 straps form the top's grid: 2.20 um wide, one VDD and VSS pair
+every 75.6 um on each layer. Each SRAM has Metal5 straps across its upright
+Metal4 supply pins (2.00 um, a pair every 20 um), with ``VDD!`` and
+``VDDARRAY!`` on VDD and ``VSS!`` on VSS. Each tile has Metal5 straps across
+its Metal4 straps (2.00 um, a pair every 40 um), which take about 13% of the
+Metal5 tracks over the tiles. The Metal5 straps join TopMetal1 above them. The
+drop budget at the top is 2.0%.
+
+3.8 Utilization
+---------------
+
+Utilization at the top counts its standard cells and SRAMs over the core
+outside the tile row, as listed in the table below. The tile row's area
+holds no top cells except in its channels.
+
+==========================================  ==============
+Item                                        Area (um2)
+==========================================  ==============
+Top cells without buffers (7,637)           147,939
+Scan flip-flops (2,042 at 14.52 um2)        29,640
+Tie cells, up to eight loads each (1,391)   10,095
+SRAMs (8 x 70,850 and 4 x 93,181)           939,521
+Core outside the tile row                   2,357,033
+Utilization                                 47.8%
+==========================================  ==============
+
+4. Scan
+=======
+
+Every flip-flop is replaced by its scan twin before the power grid is built,
+and its scan enable goes to ``scan_en``. After global placement the chains are
+stitched by location, in a serpentine over the rows, and split into chains of
+equal length. No chain ends on a synchronizer's first stage. The chains are
+listed in the table below.
+
+=======  =====================  ==================================================
+Level    Chains                 Contents
+=======  =====================  ==================================================
+Tile     ``scan_in[3:0]``       All 4,538 tile flip-flops, 1,134 or 1,135 a chain
+Top      ``scan_in[3:0]``       Through tiles 0, 1, 2 and 3, in the RTL
+Top      ``scan_in[4]``         The top's 1,965 ``clk`` flip-flops
+Top      ``scan_in[5]``         The top's 77 ``pclk`` flip-flops
+=======  =====================  ==================================================
+
+5. Build and checks
+===================
+
+Each stage saves its database and netlist under ``build/<design>/`` and is run
+again only when the content of its inputs changes. The targets are listed in
+the table below, for ``tile`` and ``top`` alike.
+
+==================  =============================  =========================================
+Target              Output                         Work
+==================  =============================  =========================================
+``tile-synth``      ``1_synth.v``                  Yosys, flat, delay-oriented mapping
+``tile-floorplan``  ``2_floorplan.odb``            Die, rows, tracks, macros, pins
+``tile-scan``       ``3_scan.odb``                 Scan flip-flops
+``tile-pdn``        ``4_pdn.odb``                  Power grid, supply check
+``tile-gpl``        ``5_gpl.odb``                  Slices, global placement, ties, scan chains
+``tile-place``      ``6_place.odb``                Repair, legalization, reports, pictures
+``tile-views``      ``vsp_tile.lef``, ``.lib``     Abstract and one timing model a corner
+``ci-tile``         none                           Tile to global placement, then the checks
+==================  =============================  =========================================
+
+The flow stops on a constraint that names a missing object, on an
+unconstrained endpoint, on a grid shape that reaches no supply pin and on an
+illegal placement. ``scripts/check_floorplan.tcl`` holds each level's settings
+to the rules of sections 2 to 4 (grids, tile row, macro overlap, gap and spine
+use, pin ranges, slice columns and regions) and, given a database, checks the
+macros, the supply pins and every scan chain. ``scripts/check_slices.tcl``
+reports any flip-flop outside its bit-slice column or register region.

@@ -1,0 +1,55 @@
+# =============================================================================
+# detail_place.tcl : repair, legalization and placement reports
+# =============================================================================
+
+source flow/scripts/common.tcl
+source flow/scripts/images.tcl
+source flow/scripts/slices.tcl
+load_stage 5_gpl
+
+set_dont_use $synth_dont_use
+estimate_parasitics -placement
+
+# Flip-flops fixed in their bit slices may be resized and nudged during
+# repair and legalization, and are fixed again afterwards.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend held $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose -report_file_name $reports/placement_violations.txt
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_constraints place
+report_timing_summary place
+report_utilization place
+
+write_picture place
+save_stage 6_place
+
+# Congestion estimate, after the checkpoint: a slow global route loses nothing.
+if {$congestion_map} {
+  report_congestion place
+  write_picture congestion $reports/congestion_place.rpt
+}

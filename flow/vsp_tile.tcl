@@ -1,0 +1,103 @@
+# =============================================================================
+# vsp_tile.tcl : implementation settings of the shader tile
+# =============================================================================
+
+set flow_corners   {slow}
+set macro_masters  {}
+set block_views    {}
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+set synth_period_ps   7500
+set synth_blackboxes  {}
+set synth_macro_libs  {}
+set synth_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set synth_abc_driver  sg13g2_buf_4
+set synth_abc_load    6.0
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set die_area          {0 0 820.32 1239.84}
+set core_area         {0.96 3.78 819.36 1236.06}
+set signal_layers     Metal2-Metal4
+set layer_adjustment  {Metal2 0.65 Metal3 0.5 Metal4 0.15}
+set row_min_width     0
+set place_blockages   {}
+set macros            {}
+
+# Pin groups along the north edge, west to east, as ranges of x in um. The
+# fetch group lies under the top's nearest row opening and the hub group
+# faces the hub. Tiles 2 and 3 are mirrored at the top.
+set pin_layers_vertical    Metal2
+set pin_layers_horizontal  Metal3
+set pin_groups {
+  fetch   top  30 230 {fetch_*}
+  control top 380 460 {clk rst_n scan_en scan_in* scan_out*}
+  hub     top 540 810 {load_* const_* ctl_* drain_*}
+}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_chains       4
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_enable_port  scan_en
+set scan_domains      {clk {0 1 2 3}}
+set scan_first_stage  {*stage1*}
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+set pdn_connections {
+  VDD {^VDD$} power
+  VSS {^VSS$} ground
+}
+set pdn_pin_layers    Metal4
+set pdn_rail_width    0.44
+set pdn_straps        {Metal4 1.60 50.40 10.08}
+set pdn_connects      {Metal1 Metal4}
+set pdn_macro_grids   {}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density     0.68
+set place_timing      1
+set place_routability 0
+set util_exclude      {}
+set congestion_map    0
+
+# -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+
+# A band along the north edge for control, five columns below it, each
+# column as x0 x1 in um. At most slice_fill of a row's length inside a column
+# goes to flip-flops.
+set slice_band_y      975.24
+set slice_fill        0.6
+set slice_columns {
+  x 0.96   166.56
+  y 166.56 332.16
+  s 332.16 488.16
+  z 488.16 653.76
+  w 653.76 819.36
+}
+
+# Flip-flops by name, first match wins. A column name places the match there,
+# column:N takes the column from capture N, lane:N the component from capture
+# N (0 is x), and bits:W:N from the bit index in capture N, component k
+# holding bits W*k to W*k+W-1 of every 4*W.
+set slice_rules {
+  {^u_regfile\.gen_register\[\d+\]\.gen_component\[(\d)\]}  lane:1
+  {^u_vec\.out_result\[(\d+)\]}                              bits:24:1
+  {^u_vec\.\w+\[(\d)\](\[\d+\])?_reg$}                      lane:1
+  {^u_vec\.}                                                 s
+  {^u_operand\.operand_[abc]\[(\d+)\]}                       bits:24:1
+  {^u_operand\.}                                             s
+  {^u_scalar\.}                                              s
+  {.}                                                        north
+}

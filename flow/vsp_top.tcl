@@ -1,0 +1,156 @@
+# =============================================================================
+# vsp_top.tcl : implementation settings of the shader array top
+# =============================================================================
+
+set flow_corners   {slow}
+set macro_masters  {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_views    [list vsp_tile $::env(BUILD)/vsp_tile/vsp_tile.lef]
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+set synth_period_ps   7500
+set synth_blackboxes  {vsp_tile}
+set synth_macro_libs  [lmap master $macro_masters {
+  string cat $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/ $master _slow_1p08V_125C.lib
+}]
+set synth_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set synth_abc_driver  sg13g2_buf_4
+set synth_abc_load    6.0
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set die_area          {0 0 3370.56 1940.74}
+set core_area         {0 0 3370.56 1939.14}
+set signal_layers     Metal2-Metal5
+set layer_adjustment  {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# Row pieces between macros that are shorter than a pair of TopMetal1 straps
+# would get no supply, so they are removed and left to routing.
+set row_min_width     80.0
+
+# The centre gaps of rows 1 and 2 carry the buses between the north edge and
+# the spine, and take no cells.
+set place_blockages {
+  1589.28 1421.28 1781.28 1540.06
+  1571.36 1632.96 1799.20 1751.74
+}
+
+# Instance pattern, lower-left corner in um, orientation. Tiles 2 and 3 are
+# mirrored so that every tile's hub pins face the centre.
+set macros {
+  {^u_tile0$}                               0.00 0.00 R0
+  {^u_tile1$}                             850.08 0.00 R0
+  {^u_tile2$}                            1700.16 0.00 MY
+  {^u_tile3$}                            2550.24 0.00 MY
+  {^u_const_store\.g_bank\[0\]\.u_low\.}   319.52 1421.28 R0
+  {^u_const_store\.g_bank\[1\]\.u_low\.}   992.80 1421.28 R0
+  {^u_const_store\.g_bank\[0\]\.u_high\.} 1781.28 1421.28 R0
+  {^u_const_store\.g_bank\[1\]\.u_high\.} 2454.56 1421.28 R0
+  {^u_fetch_a\.u_bank_even\.}                0.00 1632.96 R0
+  {^u_fetch_a\.u_bank_odd\.}               786.88 1632.96 R0
+  {^u_fetch_b\.u_bank_even\.}             1799.20 1632.96 R0
+  {^u_fetch_b\.u_bank_odd\.}              2586.08 1632.96 R0
+  {^u_vertex_in\.u_buffer_low\.}             0.00 1821.96 R0
+  {^u_vertex_in\.u_buffer_high\.}          656.64 1821.96 R0
+  {^u_drain\.u_buffer_low\.}              2117.44 1821.96 R0
+  {^u_drain\.u_buffer_high\.}             2774.08 1821.96 R0
+}
+
+# Nets through the gaps of rows 1 and 2 (name, bottom of the row, x0, x1,
+# nets) and across the busiest cut of the spine (y0, y1, nets), as counted in
+# the floorplan document.
+set route_gaps {
+  row1_west    1421.28    0.00  319.52 148
+  row1_gap1    1421.28  916.00  992.80 148
+  row1_centre  1421.28 1589.28 1781.28 384
+  row1_gap3    1421.28 2377.76 2454.56 148
+  row1_east    1421.28 3051.04 3370.56 148
+  row2_centre  1632.96 1571.36 1799.20 449
+}
+set route_spine {1239.84 1421.28 409}
+
+# Pin groups: edge, range along it in um, ports. The clock enters at the
+# centre of the north edge.
+set pin_layers_vertical    {Metal2 Metal4}
+set pin_layers_horizontal  {Metal3 Metal5}
+set pin_fixed {
+  clk Metal4 1685.28 1940.74
+}
+set pin_groups {
+  input    left  1754 1819 {vin_*}
+  output   right 1754 1819 {vout_*}
+  register top   1270 1640 {reg_* pclk prst_n}
+  test     top   1730 2100 {rst_n scan_* test_mode}
+}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_chains       2
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_enable_port  scan_en
+set scan_domains      {clk {4} pclk {5}}
+set scan_first_stage  {*stage1*}
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+set pdn_connections {
+  VDD {^VDD$}        power
+  VDD {^VDD!$}       power
+  VDD {^VDDARRAY!$}  power
+  VSS {^VSS$}        ground
+  VSS {^VSS!$}       ground
+}
+set pdn_pin_layers    {TopMetal1 TopMetal2}
+set pdn_rail_width    0.44
+set pdn_straps        {TopMetal1 2.20 75.60 13.60 TopMetal2 2.20 75.60 13.60}
+set pdn_connects      {Metal1 TopMetal1 TopMetal1 TopMetal2}
+
+# Metal5 straps across the blocks' upright Metal4 supply pins.
+set pdn_macro_grids {
+  sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+       Metal5 2.00 20.00 5.00 {Metal4 Metal5 Metal5 TopMetal1}
+  tile {vsp_tile}
+       Metal5 2.00 40.00 10.00 {Metal4 Metal5 Metal5 TopMetal1}
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density     0.55
+set place_timing      1
+set place_routability 1
+set util_exclude      {0 0 3370.56 1239.84}
+set congestion_map    1
+
+# -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+
+# Registers that would otherwise be placed across a macro row from the pins
+# they serve: fetch capture at the instruction banks, output queue at the
+# output buffer, drain write stage in channel 2 below the centre gap of row
+# 2, register port at the north edge. Each region is x0 y0 x1 y1 in um.
+set slice_columns     {}
+set slice_fill        0.6
+set slice_regions {
+  fetch_a     0.00 1540.06 1400.00 1632.96
+  fetch_b  1970.00 1540.06 3370.56 1632.96
+  centre   1400.00 1540.06 1970.00 1632.96
+  input       0.00 1751.74 1253.12 1821.96
+  output   2117.44 1751.74 3370.56 1821.96
+  port     1253.12 1751.74 2117.44 1940.74
+}
+set slice_rules {
+  {^u_fetch_a\.}        fetch_a
+  {^u_fetch_b\.}        fetch_b
+  {^u_drain\.g_entry}   output
+  {^u_drain\.}          centre
+  {^u_reg_core\.}       port
+  {^u_reg_front\.}      port
+  {^u_vertex_in\.}      input
+}

@@ -1,0 +1,447 @@
+# =============================================================================
+# check_floorplan.tcl : floorplan, scan and settings rules of one level
+# =============================================================================
+# Run: DESIGN=vsp_top [ODB=build/vsp_top/5_gpl.odb] openroad -exit scripts/check_floorplan.tcl
+# EXTRA_SETTINGS is read after the level's settings, as in the flow.
+
+set design $::env(DESIGN)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set ::env(BUILD) [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+source flow/$design.tcl
+if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
+  source $::env(EXTRA_SETTINGS)
+}
+
+set site_width 0.48
+set row_height 3.78
+set grid       0.005
+set failures   0
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+proc on_grid {value step} {
+  set steps [expr {$value / $step}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+
+# The scan flip-flop that a net feeds through buffers, if any, and whether the
+# net reaches the given port net.
+proc scan_next {net port} {
+  set queue [list $net]
+  set next ""
+  set found 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$net eq $port} {
+      set found 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [regexp {^sg13g2_sdf} $master]} {
+        set next $inst
+      } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [list $next $found]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
+}
+
+# Width and height of a macro from its LEF, or of a block from its settings.
+proc macro_size {master} {
+  global kit_sram
+  if {$master eq "vsp_tile"} {
+    set block [interp create]
+    $block eval [list set ::env(BUILD) $::env(BUILD)]
+    $block eval {source flow/vsp_tile.tcl}
+    lassign [$block eval {set die_area}] x0 y0 x1 y1
+    interp delete $block
+    return [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+  set file [open $kit_sram/lef/$master.lef]
+  set text [read $file]
+  close $file
+  regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height
+  return [list $width $height]
+}
+
+# -----------------------------------------------------------------------------
+# Die, core and rows
+# -----------------------------------------------------------------------------
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+if {$core_x0 < $die_x0 || $core_y0 < $die_y0 || $core_x1 > $die_x1 || $core_y1 > $die_y1} {
+  fail "core $core_area lies outside the die $die_area"
+}
+if {![on_grid [expr {$die_x1 - $die_x0}] $site_width]} {
+  fail "die width [expr {$die_x1 - $die_x0}] is not a whole number of sites"
+}
+if {![on_grid [expr {$core_x1 - $core_x0}] $site_width] || ![on_grid $core_x0 $site_width]} {
+  fail "core x range $core_x0 to $core_x1 is off the site grid"
+}
+if {![on_grid [expr {$core_y1 - $core_y0}] $row_height]} {
+  fail "core height [expr {$core_y1 - $core_y0}] is not a whole number of rows"
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+set boxes {}
+set tiles {}
+foreach {pattern x y orient} $macros {
+  if {![on_grid $x $grid] || ![on_grid $y $grid]} {
+    fail "macro $pattern at $x $y is off the manufacturing grid"
+  }
+  set master RM_IHPSG13_1P_256x48_c2_bm_bist
+  if {[string match {*u_tile*} $pattern]} {
+    set master vsp_tile
+  } elseif {[string match {*u_fetch_*} $pattern]} {
+    set master RM_IHPSG13_1P_256x64_c2_bm_bist
+  }
+  lassign [macro_size $master] width height
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  if {$x < $die_x0 - 1e-6 || $y < $die_y0 - 1e-6 || [lindex $box 2] > $die_x1 + 1e-6 || [lindex $box 3] > $die_y1 + 1e-6} {
+    fail "macro $pattern ($box) lies outside the die"
+  }
+  foreach {other other_box} $boxes {
+    if {[overlaps $box $other_box]} {
+      fail "macros $pattern and $other overlap"
+    }
+  }
+  lappend boxes $pattern $box
+  if {$master eq "vsp_tile"} {
+    lappend tiles [list $x $y $width $orient]
+  } elseif {$orient ne "R0"} {
+    fail "SRAM $pattern is in $orient, its pins must face south (R0)"
+  }
+}
+
+# The tile row: four tiles along the south edge, as wide as the die, with
+# channels of at most 30 um.
+if {[llength $tiles]} {
+  set tiles [lsort -real -index 0 $tiles]
+  if {[llength $tiles] != 4} {
+    fail "[llength $tiles] tiles in the floorplan, four expected"
+  }
+  set previous $die_x0
+  set index 0
+  foreach tile $tiles {
+    lassign $tile x y width orient
+    if {abs($y - $die_y0) > 1e-6} {
+      fail "tile $index does not sit on the south edge"
+    }
+    set channel [expr {$x - $previous}]
+    if {$index == 0 && abs($channel) > 1e-6} {
+      fail "tile row does not start at the west edge"
+    } elseif {$index > 0 && ($channel > 30.0 + 1e-6 || $channel < 0)} {
+      fail "channel of $channel um before tile $index"
+    }
+    set wanted [expr {$index < 2 ? "R0" : "MY"}]
+    if {$orient ne $wanted} {
+      fail "tile $index is $orient, $wanted expected"
+    }
+    if {![on_grid [expr {$x - $die_x0}] $site_width]} {
+      fail "tile $index at x $x is off the site grid"
+    }
+    set previous [expr {$x + $width}]
+    incr index
+  }
+  if {abs($previous - $die_x1) > 1e-6} {
+    fail "tile row ends at $previous, the die at $die_x1"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Routing budgets through the macro rows and along the spine
+# -----------------------------------------------------------------------------
+
+# Gaps: the nets that cross a macro row between x0 and x1 use at most half
+# of the Metal2 and Metal4 tracks there. Each gap is given with the bottom
+# edge of its row.
+if {[info exists route_gaps]} {
+  foreach {name row_y x0 x1 nets} $route_gaps {
+    set tracks [expr {2 * int(floor(($x1 - $x0) / 0.48 + 1e-6))}]
+    set use [expr {double($nets) / $tracks}]
+    if {$use > 0.5} {
+      fail [format "gap %s (%.2f to %.2f um): %d nets on %d tracks, %.0f%%" $name $x0 $x1 $nets $tracks [expr {100 * $use}]]
+    }
+    foreach {pattern box} $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x1 - 1e-6 && $bx1 > $x0 + 1e-6 && $by0 < $row_y + 1.0 && $by1 > $row_y + 1.0} {
+        fail "gap $name is covered by macro $pattern"
+      }
+    }
+  }
+}
+
+# The spine: the nets across its busiest cut use at most 55% of the Metal3
+# and Metal5 tracks.
+if {[info exists route_spine]} {
+  lassign $route_spine y0 y1 nets
+  set tracks [expr {2 * int(floor(($y1 - $y0) / 0.42 + 1e-6))}]
+  set use [expr {double($nets) / $tracks}]
+  if {$use > 0.55} {
+    fail [format "spine (%.2f to %.2f um): %d nets on %d tracks, %.0f%%" $y0 $y1 $nets $tracks [expr {100 * $use}]]
+  }
+  foreach {pattern box} $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by0 < $y1 - 1e-6 && $by1 > $y0 + 1e-6} {
+      fail "spine is covered by macro $pattern"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set ranges {}
+foreach {group edge low high patterns} $pin_groups {
+  if {$edge in {top bottom}} {
+    set limit [expr {$die_x1 - $die_x0}]
+  } else {
+    set limit [expr {$die_y1 - $die_y0}]
+  }
+  if {$low < 0 || $high > $limit || $low >= $high} {
+    fail "pin group $group range $low to $high does not fit the $edge edge"
+  }
+  foreach {other other_edge other_low other_high} $ranges {
+    if {$edge eq $other_edge && $low < $other_high && $other_low < $high} {
+      fail "pin groups $group and $other overlap on the $edge edge"
+    }
+  }
+  lappend ranges $group $edge $low $high
+  foreach {pattern box} $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set blocked 0
+    switch -- $edge {
+      top    { set blocked [expr {abs($by1 - $die_y1) < 1e-6 && $bx0 < $high && $bx1 > $low}] }
+      bottom { set blocked [expr {abs($by0 - $die_y0) < 1e-6 && $bx0 < $high && $bx1 > $low}] }
+      left   { set blocked [expr {abs($bx0 - $die_x0) < 1e-6 && $by0 < $high && $by1 > $low}] }
+      right  { set blocked [expr {abs($bx1 - $die_x1) < 1e-6 && $by0 < $high && $by1 > $low}] }
+    }
+    if {$blocked} {
+      fail "pin group $group lies against macro $pattern"
+    }
+  }
+}
+if {[info exists pin_fixed]} {
+  foreach {name layer x y} $pin_fixed {
+    if {$name eq "clk" && abs($x - ($die_x0 + $die_x1) / 2.0) > $site_width} {
+      fail "clk pin at x $x is not at the centre of the north edge"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Scan and slices
+# -----------------------------------------------------------------------------
+set chains {}
+dict for {clock indices} $scan_domains {
+  lappend chains {*}$indices
+}
+if {[llength $chains] != $scan_chains || [llength [lsort -unique $chains]] != $scan_chains} {
+  fail "scan domains $scan_domains do not give $scan_chains distinct chains"
+}
+
+if {[llength $slice_columns]} {
+  set names {}
+  set edge $core_x0
+  foreach {column x0 x1} $slice_columns {
+    lappend names $column
+    if {abs($x0 - $edge) > 1e-6} {
+      fail "slice $column starts at $x0, the previous one ends at $edge"
+    }
+    if {![on_grid [expr {$x0 - $core_x0}] $site_width] || ![on_grid [expr {$x1 - $core_x0}] $site_width]} {
+      fail "slice $column is off the site grid"
+    }
+    set edge $x1
+  }
+  if {abs($edge - $core_x1) > 1e-6} {
+    fail "slices end at $edge, the core at $core_x1"
+  }
+  if {$names ne {x y s z w}} {
+    fail "slices run $names from west to east, x y s z w expected"
+  }
+  if {$slice_band_y <= $core_y0 || $slice_band_y >= $core_y1 || ![on_grid [expr {$slice_band_y - $core_y0}] $row_height]} {
+    fail "control band edge $slice_band_y is not a row boundary inside the core"
+  }
+  if {$slice_fill <= 0 || $slice_fill > 1} {
+    fail "slice fill $slice_fill out of range"
+  }
+}
+
+if {[info exists slice_regions]} {
+  set seen {}
+  foreach {name x0 y0 x1 y1} $slice_regions {
+    set box [list $x0 $y0 $x1 $y1]
+    if {$x0 < $die_x0 || $y0 < $die_y0 || $x1 > $die_x1 || $y1 > $die_y1 || $x0 >= $x1 || $y0 >= $y1} {
+      fail "register region $name ($box) does not lie inside the die"
+    }
+    foreach {other other_box} $seen {
+      if {[overlaps $box $other_box]} {
+        fail "register regions $name and $other overlap"
+      }
+    }
+    lappend seen $name $box
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Database
+# -----------------------------------------------------------------------------
+if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
+  source flow/scripts/stitch.tcl
+  read_db $::env(ODB)
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+  set die [$block getDieArea]
+  set found [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / $micron}}]
+  foreach value $found wanted $die_area {
+    if {abs($value - $wanted) > 1e-3} {
+      fail "die is $found, settings give $die_area"
+      break
+    }
+  }
+
+  # Macros where the settings put them.
+  foreach {pattern x y orient} $macros {
+    set matches {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+        lappend matches $inst
+      }
+    }
+    if {[llength $matches] != 1} {
+      fail "macro pattern $pattern matches [llength $matches] instances"
+      continue
+    }
+    set inst [lindex $matches 0]
+    set box [$inst getBBox]
+    if {abs([$box xMin] / $micron - $x) > 1e-3 || abs([$box yMin] / $micron - $y) > 1e-3 || [$inst getOrient] ne $orient || ![$inst isFixed]} {
+      fail "macro [$inst getName] is not fixed at $x $y $orient"
+    }
+  }
+
+  # Supplies: every supply pin on a net.
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    fail "$open supply pins are on no net"
+  }
+
+  # Scan: every flip-flop a scan flip-flop, enabled by the scan enable port,
+  # on exactly one chain from scan_in to scan_out, one clock a chain, and no
+  # chain ending on a synchronizer's first stage.
+  set enable [[$block findBTerm $scan_enable_port] getNet]
+  set flops {}
+  set enabled [dict create $enable 1]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_df} $master]} {
+      fail "flip-flop [$inst getName] ($master) has no scan"
+    } elseif {[regexp {^sg13g2_sdf} $master]} {
+      lappend flops $inst
+      set net [[$inst findITerm SCE] getNet]
+      set path {}
+      while {$net ne "NULL" && ![dict exists $enabled $net]} {
+        lappend path $net
+        set buffer ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+          }
+        }
+        set net [expr {$buffer eq "" ? "NULL" : [[$buffer findITerm A] getNet]}]
+      }
+      if {$net eq "NULL"} {
+        fail "scan enable of [$inst getName] does not come from $scan_enable_port"
+      } else {
+        foreach step $path {
+          dict set enabled $step 1
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  set stitched 1
+  dict for {clock indices} $scan_domains {
+    foreach chain $indices {
+      set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+      set length 0
+      set last ""
+      set out [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]
+      set reaches 0
+      while {1} {
+        lassign [scan_next $net $out] next found
+        if {$found} {
+          set reaches 1
+        }
+        if {$next eq ""} {
+          break
+        }
+        if {[dict exists $seen [$next getName]]} {
+          fail "[$next getName] is on more than one chain"
+          break
+        }
+        dict set seen [$next getName] $chain
+        if {[clock_source $next] ne $clock} {
+          fail "chain $chain of $clock holds [$next getName], clocked from [clock_source $next]"
+        }
+        set last $next
+        set net [[$next findITerm Q] getNet]
+        incr length
+      }
+      if {$length == 0} {
+        set stitched 0
+        continue
+      }
+      if {[string match $scan_first_stage [string map {\\ ""} [$last getName]]]} {
+        fail "chain $chain ends on the synchronizer stage [$last getName]"
+      }
+      if {!$reaches} {
+        fail "chain $chain does not end on $scan_out_port\[$chain\]"
+      }
+      puts "chain $chain: $length flip-flops on $clock"
+    }
+  }
+  if {$stitched && [dict size $seen] != [llength $flops]} {
+    fail "[expr {[llength $flops] - [dict size $seen]}] scan flip-flops are on no chain"
+  }
+  if {!$stitched} {
+    puts "scan chains not stitched yet"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+if {$failures} {
+  error "$design: $failures floorplan rules broken"
+}
+puts "$design: floorplan rules hold"
