@@ -131,3 +131,29 @@ ci-tile: $(BUILD)/vsp_tile/5_gpl.odb check
 	DESIGN=vsp_tile ODB=$(BUILD)/vsp_tile/5_gpl.odb $(CHECK) scripts/check_slices.tcl
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Continuous integration: functional sign-off groups of both levels, the tile
+# through global placement with its checks, and early sign-off runs of both
+# levels (the top's on its synthesized netlist, with the placed tile's views)
+# -----------------------------------------------------------------------------
+CI_DIR  := $(BUILD)/ci
+SIGNOFF ?= signoff
+CI_JOBS ?= 6
+
+.PHONY: ci ci-function-top ci-function-tile ci-early-tile ci-early-top
+
+ci: ci-function-top ci-function-tile ci-early-tile ci-early-top
+	@echo "ci: every step passed"
+
+ci-function-top:
+	$(SIGNOFF) run signoff/vsp_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/top-function
+
+ci-function-tile: ci-function-top
+	$(SIGNOFF) run signoff/vsp_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/tile-function
+
+ci-early-tile: ci-tile
+	$(SIGNOFF) run signoff/vsp_tile.toml --early $(BUILD)/vsp_tile/5_gpl.odb --out $(CI_DIR)/tile-early
+
+ci-early-top: $(BUILD)/vsp_top/1_synth.v tile-views
+	$(SIGNOFF) run signoff/vsp_top.toml --early $(BUILD)/vsp_top/1_synth.v --out $(CI_DIR)/top-early
