@@ -1,0 +1,38 @@
+=====================================
+Bayou-VSP run table
+=====================================
+
+1. Runs
+=======
+
+Every run that decided something is listed in the table below, newest
+last. Slacks are setup at the slow corner (1.08 V, 125 C) with 5% derate
+and 0.22 ns of uncertainty, on placement parasitics. Hold, overflow and DRC
+are not measured before the clock tree and routing, so those columns are
+empty until then. Area is the standard-cell area without synthesis buffers.
+
+===  ===============================  =========  ==========  ===========  ========  ================  =====  ================
+Run  Level and commit                 Stage      WNS (ns)    TNS (ns)     Hold      Overflow (gcells)  DRC    Area (um2)
+===  ===============================  =========  ==========  ===========  ========  ================  =====  ================
+R1   ``vsp_tile``, ``NUM_REGS`` 12    synthesis  --          --           --        --                --     587,584
+R2   ``vsp_tile``, ``NUM_REGS`` 12    global     -0.611      --           --        --                --     587,584
+                                      placement
+R3   ``vsp_tile``, 709da34            placement  -0.075      -0.118       --        --                --     510,419
+R4   ``vsp_top``, first floorplan     placement  -0.857      --           --        19,642            --     --
+R5   ``vsp_top``, 709da34             placement  -0.027      -0.027       --        5,374             --     147,939
+===  ===============================  =========  ==========  ===========  ========  ================  =====  ================
+
+2. Records
+==========
+
+The records of the runs are the following files.
+
+===  ============================================
+Run  Record
+===  ============================================
+R1   ``r1_tile_synthesis.rst``
+R2   ``r1_tile_synthesis.rst``
+R3   ``r3_tile_placement.rst``
+R4   ``r5_top_placement.rst``
+R5   ``r5_top_placement.rst``
+===  ============================================
