@@ -28,5 +28,25 @@ TNS (ns)               --          -0.118
 Placed cells           --          42,608
 =====================  ==========  ==========
 
+The worst slack by stage, found by endpoint groups on the placed database
+with placement parasitics, is listed in the table below. A stage is named
+by the registers that capture its logic.
+
+=============================  =========  ================
+Stage (capturing registers)    Endpoints  Worst slack (ns)
+=============================  =========  ================
+I (``u_sequencer``)            150        0.334
+O (``u_operand``)              320        0.025
+M1 (``u_vec.m2_*``)            379        -0.024
+M2 (``u_vec.e1_*``)            291        0.639
+E1 (``u_vec.e2_*``)            310        -0.075
+E2 (``u_vec.n_*``)             246        0.266
+N (``u_vec.out_*``)            101        0.035
+Scalar unit, all stages        239        0.042
+Instruction queue              550        0.163
+Constant buffer                811        0.244
+Register file                  768        1.661
+=============================  =========  ================
+
 Not checked at this stage: hold, clock tree, routing and the slice check on
 a routed database.

@@ -31,6 +31,28 @@ Overflowing gcells      19,642      5,374
 Utilization (end)       --          49.4%
 ======================  ==========  ==========
 
+The worst slack by stage of the constant path and by unit, found by
+endpoint groups on the placed database, is listed in the table below. The
+constant capture registers take the SRAM's clock-to-output of about 5.3 ns
+and keep 0.66 ns.
+
+=============================  =========  ================
+Endpoints                      Count      Worst slack (ns)
+=============================  =========  ================
+A, arbiter state               184        0.131
+A, constant macro pins         36         0.324
+R, constant capture            194        0.660
+B, tile ``load_`` inputs       416        2.059
+Fetch macro pins               36         2.866
+Fetch capture                  356        1.002
+Tile ``fetch_`` inputs         576        4.505
+Feeder                         73         1.972
+Drain                          590        0.767
+Vertex input                   261        0.522
+Register port, core side       261        0.151
+Register port, front end       75         6.372
+=============================  =========  ================
+
 About 4,100 of the overflowing gcells are nets that cross rows 1 and 2
 straight over the SRAMs, where Metal2 and Metal4 are blocked and Metal5 runs
 east to west only, instead of through the centre gaps. About 480 are
