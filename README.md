@@ -19,9 +19,11 @@ GDS and a whole sign-off run are the next work.
 ## Targets and results
 
 The table below holds the targets against the measured results, with the
-run that gave each figure. Runs R1 to R5 are described in `runs/`. The bench
-figures come from `signoff run signoff/vsp_top.toml --only lock,design,bench`
-at commit b901696 and again in CI.
+run that gave each figure. Runs R1 to R5 are described in `runs/`. R3 and R5
+were made with the flow of commit 709da34. A CI run (`bash .ci/run`) on a
+clean clone of commit 099d6c8 rebuilt the tile's placement with the same
+figures (WNS -0.075 ns, TNS -0.118 ns, 42,608 cells, 61.5%) and gave the
+bench and mutant figures below, in 8 minutes 40 seconds.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
