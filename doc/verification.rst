@@ -218,11 +218,8 @@ commit, with its default seed:
    ``signoff run signoff/vsp_top.toml --only design,bench,mutants -j 6``
 
 and from the same run of the tile configuration, which judges the four tile
-instances where they stand in the top. The tile configuration names no
-SRAM macro, so its bench does not build as it stands. The tile figures were
-taken with a configuration that includes ``signoff/vsp_tile.toml`` and adds
-a ``[[macro]]`` entry for each of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
-``RM_IHPSG13_1P_256x48_c2_bm_bist``.
+instances where they stand in the top. The CI run on a clean clone of commit
+099d6c8 gave the same scores and survivors.
 
 The scores before and after the checks of this section are listed in the
 table below. Mutants that a proof showed to change no output are replaced

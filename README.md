@@ -7,8 +7,8 @@ holds the 12 SRAM macros for the instruction, constant and vertex stores, the
 constant arbiter and hub, the feeder, the drain and a register port on its
 own 50 MHz clock. Each tile runs one vertex thread and issues one 64-bit word
 a cycle that pairs a vec4 operation with a scalar function. The
-specification is in `doc/specification.rst` and the ports and registers in
-`doc/interface.rst`.
+specification and the interface document, which gives the ports and
+registers, are in `doc/`.
 
 ![Placed top, run R5](runs/images/vsp_top_place.png)
 
@@ -53,14 +53,14 @@ Closed:
 - Specification, interface, review table, floorplan derivation and
   verification document (`doc/`).
 - RTL of every unit, at full size, with `NUM_REGS` = 8 set from the first
-  synthesis (`runs/r1_tile_synthesis.rst`).
+  synthesis (run R1).
 - Reference model and self-checking testbench, 12 runs, all passing.
 - Synthesis, scan replacement and stitching, power grid and placement of
   both levels, with the placed timing target met.
 
 Open:
 - Global-route overflow of the top over the instruction and constant rows
-  (`runs/r5_top_placement.rst`, map in `runs/images/vsp_top_congestion.png`).
+  (run R5, with its congestion map in `runs/images/`).
 - Clock trees, routing, antenna repair, fill, GDS and hand-off views.
 - A whole `signoff run` of each level, coverage in CI, gate-level
   simulation, the scan shift simulation, flat timing, the four-state
