@@ -71,6 +71,44 @@ set util_exclude      {}
 set congestion_map    0
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on the clock too, so leaf clusters take
+# at most eight sinks.
+set closing_corners       {slow fast}
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_buffer_distance   100
+set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer       sg13g2_buf_16
+set port_trees            {scan_en rst_n}
+set port_tree_buffer      sg13g2_buf_4
+set repair_setup_margin   0.0
+set repair_hold_margin    0.05
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Metal3 is the tile's only horizontal routing layer, so it keeps more of
+# its tracks than the floorplan's estimate gives it, and Metal2 more as well.
+# These adjustments replace layer_adjustment from the clock tree on.
+set route_layer_adjustment {Metal2 0.4 Metal3 0.1 Metal4 0.15}
+set route_overflow_limit  0
+set antenna_diode         sg13g2_antennanp
+set antenna_iterations    5
+set antenna_ratio_margin  30
+set route_antenna_rounds  3
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break M1.b beside routed wires.
+set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
 # Slices
 # -----------------------------------------------------------------------------
 

@@ -1,14 +1,18 @@
 # =============================================================================
-# views.tcl : abstract and timing models of a placed block
+# views.tcl : abstract and timing models of a block
 # =============================================================================
 
 source flow/scripts/common.tcl
 
 set corner $::env(CORNER)
+set stage  6_place
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
 
 if {$corner eq "lef"} {
   read_views
-  read_db $out_dir/6_place.odb
+  read_db $out_dir/$stage.odb
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 
   # The top mirrors some copies of the block, which the abstract must allow.
@@ -22,10 +26,20 @@ if {$corner eq "lef"} {
   exit
 }
 
+# A routed block is timed on its extracted parasitics and its propagated
+# tree, with the port budgets against the tree's mean arrival.
 read_views [list $corner]
-read_db $out_dir/6_place.odb
+read_db $out_dir/$stage.odb
 set timing_view 1
+set spef $out_dir/$stage.spef
+if {[file exists $spef]} {
+  source $platform/setRC.tcl
+  read_spef $spef
+  set ::clock_tree_built 1
+}
 read_constraints
 
-estimate_parasitics -placement
+if {![file exists $spef]} {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib

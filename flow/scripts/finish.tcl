@@ -1,0 +1,37 @@
+# =============================================================================
+# finish.tcl : fill, final database and extracted timing
+# =============================================================================
+
+source flow/scripts/common.tcl
+source flow/scripts/closure.tcl
+load_closing 9_route
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $reports/placement_violations_final.txt
+
+# -----------------------------------------------------------------------------
+# Final database
+# -----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# -----------------------------------------------------------------------------
+# Extraction and reports
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+file delete $design.totCap
+foreach corner $closing_corners {
+  read_spef -corner $corner $out_dir/final.spef
+}
+
+report_clock_tree final
+report_closing final extracted

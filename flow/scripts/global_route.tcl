@@ -1,0 +1,80 @@
+# =============================================================================
+# global_route.tcl : global route, repair and antennas
+# =============================================================================
+
+source flow/scripts/common.tcl
+source flow/scripts/closure.tcl
+source flow/scripts/images.tcl
+load_closing 7_cts
+set_dont_use $synth_dont_use
+
+# Each overflowing gcell is one marker in the congestion report, which is
+# written only when there is overflow.
+proc check_overflow {report} {
+  global route_overflow_limit out_dir
+  set overflow 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set overflow [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "global route: $overflow overflowing gcells"
+  if {$overflow > $route_overflow_limit} {
+    write_picture [file rootname [file tail $report]] $report
+    write_db $out_dir/8_grt_congested.odb
+    error "global route leaves $overflow overflowing gcells (limit $route_overflow_limit)"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+file delete {*}[glob -nocomplain $reports/congestion_grt*.rpt]
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/congestion_grt.rpt -verbose
+check_overflow $reports/congestion_grt.rpt
+
+estimate_parasitics -global_routing
+report_closing grt_route global-route
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Routed detours lengthen the nets between the slice columns well beyond
+# their placed estimate, so slew, capacitance and timing are repaired again
+# on the routed parasitics. Moved cells are routed again incrementally.
+set held [release_slices]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_grt_design.rpt
+check_overflow $reports/congestion_grt_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $repair_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_grt_timing.rpt
+check_overflow $reports/congestion_grt_timing.rpt
+hold_slices $held
+
+estimate_parasitics -global_routing
+report_closing grt global-route
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+global_connect
+check_placement -verbose -report_file_name $reports/placement_violations_grt.txt
+check_antennas -report_file $reports/antennas_grt.txt
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_closing grt_antennas global-route
+report_utilization grt
+
+save_stage 8_grt
