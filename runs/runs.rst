@@ -20,6 +20,10 @@ R2   ``vsp_tile``, ``NUM_REGS`` 12    global     -0.611      --           --    
 R3   ``vsp_tile``, 709da34            placement  -0.075      -0.118       --        --                --     510,419
 R4   ``vsp_top``, first floorplan     placement  -0.857      --           --        19,642            --     --
 R5   ``vsp_top``, 709da34             placement  -0.027      -0.027       --        5,374             --     147,939
+R6   ``vsp_tile``, 092de96            clock      -0.008      -0.008       0.039     --                --     --
+                                      tree
+R7   ``vsp_tile``, 092de96            global     -1.845      -226.302     -0.019    --                --     --
+                                      route
 ===  ===============================  =========  ==========  ===========  ========  ================  =====  ================
 
 2. Records
@@ -35,4 +39,6 @@ R2   ``r1_tile_synthesis.rst``
 R3   ``r3_tile_placement.rst``
 R4   ``r5_top_placement.rst``
 R5   ``r5_top_placement.rst``
+R6   ``r6_tile_clock_tree.rst``
+R7   ``r6_tile_clock_tree.rst``
 ===  ============================================

@@ -61,7 +61,10 @@ Closed:
 Open:
 - Global-route overflow of the top over the instruction and constant rows
   (run R5, with its congestion map in `runs/images/`).
-- Clock trees, routing, antenna repair, fill, GDS and hand-off views.
+- Routing of the tile: its clock tree meets timing at both corners (run R6),
+  but global route loses 1.8 ns of setup (run R7), so detailed routing,
+  fill, GDS and the routed views have not been run. The top's clock tree
+  and routing have not been started.
 - A whole `signoff run` of each level, coverage in CI, gate-level
   simulation, the scan shift simulation, flat timing, the four-state
   simulation and the IR-drop check.
