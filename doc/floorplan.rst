@@ -464,6 +464,11 @@ the hub. The drain's output stage (``output_``, ``vout_``, the queue and the
 read side) sits with the output queue at the output buffer and the
 ``vout_`` pins. The centre gaps of all three rows are kept free of cells by
 placement blockages, so that all their tracks serve the buses of section 3.3.
+So is the spine below row 1's centre gap (y 1,300.00 to 1,409.94 um, over
+the gap's width), where those buses turn towards the hub: the detailed route
+of runs R9 and R11 stalled on Metal2 shorts among the cells there, under
+the gap's east and west edges. The three rows at the gap's mouth stay open for
+the crossing buffers.
 The hub, the constant arbiter and capture and the feeder are left free, and
 settle in the spine.
 

@@ -31,8 +31,13 @@ set layer_adjustment  {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set row_min_width     80.0
 
 # The centre gaps of the three macro rows carry the buses between the north
-# edge, the channels and the spine, and take no cells.
+# edge, the channels and the spine, and take no cells. Below row 1's centre
+# gap the buses turn into the spine towards the hub: the detailed route left
+# Metal2 shorts among the cells there, under both edges of the gap. The spine
+# under the gap therefore takes no cells either, apart from the three rows at
+# the gap's mouth that hold the crossing buffers.
 set place_blockages {
+  1589.28 1300.00 1781.28 1409.94
   1589.28 1421.28 1781.28 1540.06
   1512.64 1632.96 1857.92 1751.74
   1571.36 1844.64 1799.20 1963.42

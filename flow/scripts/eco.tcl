@@ -153,7 +153,8 @@ if {[file exists $reports/congestion_eco.rpt]} {
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -droute_end_iter $route_end_iteration]
 detailed_route {*}$route_options
 
 set round 0
