@@ -501,6 +501,14 @@ its Metal4 straps (2.00 um, a pair every 40 um), which take about 13% of the
 Metal5 tracks over the tiles. The Metal5 straps join TopMetal1 above them. The
 drop budget at the top is 2.0%.
 
+Rows are cut 2.0 um beside each macro and 4.0 um above and below it. The
+first row above a macro row starts 2.18 um over the macros' top edge, too
+close for the rail's via stack to TopMetal1, so its VSS rail had no via over
+the macros and was fed only from the gaps, up to 600 um away. The own drop
+estimate on run R11's global route read 2.72% on VSS there (32 cells in
+the row above row 1's west half), against 0.77% on VDD. The larger halo
+removes that row above each macro row.
+
 3.8 Utilization
 ---------------
 

@@ -24,6 +24,7 @@ set core_area         {0.96 3.78 819.36 1236.06}
 set signal_layers     Metal2-Metal4
 set layer_adjustment  {Metal2 0.65 Metal3 0.5 Metal4 0.15}
 set row_min_width     0
+set row_halo          {2.0 2.0}
 set place_blockages   {}
 set macros            {}
 

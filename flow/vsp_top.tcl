@@ -30,6 +30,13 @@ set layer_adjustment  {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 # would get no supply, so they are removed and left to routing.
 set row_min_width     80.0
 
+# Rows are cut this far (x and y in um) around each macro. The first row
+# above a macro row starts 2.18 um over the macros' top edge, too close for
+# the grid's via stacks: its VSS rail got no vias over the macros and was
+# fed only from the gaps, up to 600 um away, which gave 2.7% of drop there.
+# That row is therefore cut as well.
+set row_halo          {2.0 4.0}
+
 # The centre gaps of the three macro rows carry the buses between the north
 # edge, the channels and the spine, and take no cells. Below row 1's centre
 # gap the buses turn into the spine towards the hub: the detailed route left

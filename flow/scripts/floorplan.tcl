@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
     error "macro [$inst getName] has no place in the floorplan"
   }
 }
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width $row_min_width
+lassign $row_halo halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 
 foreach {x0 y0 x1 y1} $place_blockages {
   odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
