@@ -464,11 +464,6 @@ the hub. The drain's output stage (``output_``, ``vout_``, the queue and the
 read side) sits with the output queue at the output buffer and the
 ``vout_`` pins. The centre gaps of all three rows are kept free of cells by
 placement blockages, so that all their tracks serve the buses of section 3.3.
-So is the spine below row 1's centre gap (y 1,300.00 to 1,409.94 um, over
-the gap's width), where those buses turn towards the hub: the detailed route
-of runs R9 and R11 stalled on Metal2 shorts among the cells there, under
-the gap's east and west edges. The three rows at the gap's mouth stay open for
-the crossing buffers.
 The hub, the constant arbiter and capture and the feeder are left free, and
 settle in the spine.
 
@@ -556,6 +551,15 @@ supplies. Where the buses leave row 1's centre gap for the hub, the spine's
 horizontal tracks run short, so Metal3 and Metal5 keep more of their tracks
 from the clock tree on, as listed in the table below. The global route must
 finish without overflow before detailed routing starts.
+
+Below row 1's centre gap (x 1,560 to 1,810 um, y 1,239.84 to 1,421.28 um)
+Metal2 keeps only 40% of its capacity in the global route, so that the
+buses come down on Metal4 and leave Metal2 to the pins of the hub's cells.
+The detailed routes of runs R9 and R11 stalled on Metal2 shorts among the
+cells there, under the gap's east and west edges. A placement blockage over
+the same spine area was tried first (run R13a): it split the hub's logic to
+both sides of the gap, and the global route's setup slack fell from -0.106
+to -2.198 ns, so it was dropped.
 
 ==========  ==========  =======================  ===========================
 Layer       Direction   Placement adjustment     Routing adjustment

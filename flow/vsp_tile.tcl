@@ -102,6 +102,7 @@ set repair_hold_margin    0.05
 # With the padded cells Metal3 overflowed in one gcell at 0.1. These
 # adjustments replace layer_adjustment from the clock tree on.
 set route_layer_adjustment {Metal2 0.4 Metal3 0.05 Metal4 0.15}
+set route_region_adjustment {}
 set route_overflow_limit  0
 set route_repair          2
 set route_setup_margin    0.05

@@ -38,13 +38,8 @@ set row_min_width     80.0
 set row_halo          {2.0 4.0}
 
 # The centre gaps of the three macro rows carry the buses between the north
-# edge, the channels and the spine, and take no cells. Below row 1's centre
-# gap the buses turn into the spine towards the hub: the detailed route left
-# Metal2 shorts among the cells there, under both edges of the gap. The spine
-# under the gap therefore takes no cells either, apart from the three rows at
-# the gap's mouth that hold the crossing buffers.
+# edge, the channels and the spine, and take no cells.
 set place_blockages {
-  1589.28 1300.00 1781.28 1409.94
   1589.28 1421.28 1781.28 1540.06
   1512.64 1632.96 1857.92 1751.74
   1571.36 1844.64 1799.20 1963.42
@@ -182,6 +177,15 @@ set repair_hold_margin    0.05
 # The spine's horizontal tracks run short where the buses leave row 1's centre
 # gap for the hub, so Metal3 and Metal5 keep more of them for routing.
 set route_layer_adjustment {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.0}
+
+# Below row 1's centre gap the buses turn into the spine towards the hub, and
+# the detailed route stalled there on Metal2 shorts among the hub's cells,
+# under both edges of the gap. Metal2 keeps less of its capacity there, so
+# that the buses come down on Metal4 and leave Metal2 to the cells' pins.
+# Each entry: layer, adjustment, x0 y0 x1 y1 in um.
+set route_region_adjustment {
+  Metal2 0.6 1560.00 1239.84 1810.00 1421.28
+}
 set route_overflow_limit  0
 set route_repair          1
 set block_diodes          1

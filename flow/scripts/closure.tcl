@@ -17,6 +17,9 @@ proc load_closing {stage} {
   foreach {layer adjustment} $::route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  foreach {layer adjustment x0 y0 x1 y1} $::route_region_adjustment {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+  }
 }
 
 # Placed flip-flops in their bit slices are FIRM. Repair may resize and move

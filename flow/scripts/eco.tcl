@@ -34,6 +34,9 @@ routing_setup
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {layer adjustment x0 y0 x1 y1} $route_region_adjustment {
+  set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+}
 report_closing eco_before extracted
 
 set failing 0
