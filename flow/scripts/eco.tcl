@@ -5,17 +5,29 @@
 source flow/scripts/common.tcl
 source flow/scripts/closure.tcl
 
-read_views $closing_corners
-read_db $out_dir/9_route.odb
-set_dont_use $synth_dont_use
-
 # -----------------------------------------------------------------------------
 # Extraction
 # -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/10_eco_before.spef
-file delete $design.totCap
+
+# Extraction drops the router's patches and leaves wires that the detailed
+# router then cannot read (DRT-1010), so it runs in a session of its own.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_views
+  read_db $out_dir/9_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/10_eco_before.spef
+  file delete $design.totCap
+  exit
+}
+set ::env(ECO_EXTRACT) 1
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit [info script] \
+  >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
+read_views $closing_corners
+read_db $out_dir/9_route.odb
+set_dont_use $synth_dont_use
 
 proc read_extracted {} {
   global closing_corners out_dir
@@ -48,7 +60,11 @@ foreach corner $closing_corners {
     }
   }
 }
-if {!$failing} {
+# Slew, capacitance and fanout limits count as well. Diodes on a net are
+# loads to the timer too, so a fanout miss may be left that sign-off, which
+# sets diodes aside, does not count.
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {!$failing && !$limits} {
   puts "eco: nothing to repair"
   save_stage 10_eco
   exit
@@ -87,7 +103,14 @@ if {![info exists eco_setup_margin]} {
 set block [ord::get_db_block]
 set before [snapshot]
 set held [release_slices]
+
+# The routed database's guides predate the diodes of the antenna rounds,
+# and the repair's buffering builds its trees from them (RSZ-0074 on the
+# top). A fresh global route gives every net a guide that matches its pins;
+# the wires stay.
+global_route -allow_congestion
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin
 
