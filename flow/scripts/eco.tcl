@@ -179,12 +179,23 @@ if {[file exists $reports/congestion_eco.rpt]} {
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
+# A routed database that kept markers would have the router spend every
+# iteration on them again: the new nets then get a few iterations only, and
+# no antenna round.
+set route_markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+set end_iteration [expr {$route_markers ? 5 : $route_end_iteration}]
+set rounds [expr {$route_markers ? 0 : $route_antenna_rounds}]
 set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-  -droute_end_iter $route_end_iteration]
+  -droute_end_iter $end_iteration]
 detailed_route {*}$route_options
 
 set round 0
-while {[check_antennas] && $round < $route_antenna_rounds} {
+while {$round < $rounds && [check_antennas]} {
   incr round
   puts "antenna round $round"
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
