@@ -20,6 +20,53 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   file delete $design.totCap
   exit
 }
+# The antenna rounds and the end of the stage. The incremental global
+# route over the routed database ends congested, and the router then
+# refuses its guides in an antenna round (DRT-0352), so the rounds run in a
+# session of their own on the database that the ECO's route left.
+proc finish_eco {rounds} {
+  global out_dir reports antenna_diode antenna_iterations antenna_ratio_margin
+  if {$rounds && ![info exists ::env(ECO_ANTENNA)] && [check_antennas]} {
+    write_db $out_dir/10_eco_routed.odb
+    set ::env(ECO_ANTENNA) $rounds
+    exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit [info script] \
+      >@ stdout 2>@ stderr
+    file delete $out_dir/10_eco_routed.odb
+    exit
+  }
+  set round 0
+  while {$round < $rounds && [check_antennas]} {
+    incr round
+    puts "antenna round $round"
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route {*}$::route_options
+  }
+  check_antennas -report_file $reports/antennas_eco.txt
+
+  set markers 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "eco route: $markers markers, $round antenna rounds"
+  if {![design_is_routed]} {
+    error "the ECO route leaves unrouted nets"
+  }
+  save_stage 10_eco
+}
+
+if {[info exists ::env(ECO_ANTENNA)]} {
+  read_views
+  read_db $out_dir/10_eco_routed.odb
+  routing_setup
+  set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    -droute_end_iter $route_end_iteration]
+  finish_eco $::env(ECO_ANTENNA)
+  exit
+}
+
 set ::env(ECO_EXTRACT) 1
 exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit [info script] \
   >@ stdout 2>@ stderr
@@ -105,13 +152,14 @@ set before [snapshot]
 set held [release_slices]
 
 # The routed database's guides predate the diodes of the antenna rounds,
-# and the repair's buffering builds its trees from them (RSZ-0074 on the
-# top). A fresh global route gives every net a guide that matches its pins;
-# the wires stay.
-global_route -allow_congestion
+# and the setup repair's buffering builds its trees from them, which
+# stopped it on the top (RSZ-0074). A fresh global route over the routed
+# database ended congested, and the router then refused its guides in the
+# antenna round (DRT-0352). Setup is therefore repaired by sizing and pin
+# swaps only, and repair_design buffers the slew and capacitance misses.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $repair_hold_margin
 
 # Only new and resized cells move in legalization, so that the routes of
@@ -193,26 +241,4 @@ set rounds [expr {$route_markers ? 0 : $route_antenna_rounds}]
 set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
   -droute_end_iter $end_iteration]
 detailed_route {*}$route_options
-
-set round 0
-while {$round < $rounds && [check_antennas]} {
-  incr round
-  puts "antenna round $round"
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/antennas_eco.txt
-
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set file [open $reports/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "eco route: $markers markers, $round antenna rounds"
-if {![design_is_routed]} {
-  error "the ECO route leaves unrouted nets"
-}
-
-save_stage 10_eco
+finish_eco $rounds
