@@ -247,15 +247,34 @@ diodes and the fill, which may use the free sites. The padded cells need a
 little more of Metal3, whose adjustment is 0.05 for that reason (run R10).
 A detailed route ends at its 30th iteration at the latest, with its markers
 reported, and the database of its first pass is kept before the antenna
-rounds.
+rounds. A first pass that ends with markers gets no antenna round, since
+each round would spend the iterations again on the same markers; its
+antenna misses are reported. ``ROUTE_RESUME=1`` takes the first pass from
+the kept database of an earlier run on the same global route.
 
 After detailed routing the tile is extracted and timed at both corners. Any
-negative slack is repaired on the extracted parasitics in an ECO stage. Only
-new and resized cells move in its legalization, and every net whose pins
-changed or moved loses its wires and is routed again, first by an
-incremental global route and then by the detailed router. With no negative
-slack the stage passes the routed database on unchanged. The repair settings
-are listed in the table below.
+negative slack is repaired on the extracted parasitics in an ECO stage,
+which changes as few nets as it can: setup by sizing and pin swaps only,
+hold by delay buffers. Extraction runs in a session of its own, since it
+rewrites wires that the detailed router then cannot read (DRT-1010). Nets
+that the repair changes are estimated from their placement. Only new and
+resized cells move in its legalization, and every net whose pins changed or
+moved loses its wires and is routed again, first by an incremental global
+route and then by the detailed router. The antenna rounds after it run in a
+session of their own, since the router refuses the guides of the
+incremental global route over a routed database (DRT-0352). After a route
+that kept markers, the ECO's detailed route ends at its fifth iteration and
+makes no antenna round. With nothing to repair the stage passes the routed
+database on unchanged.
+
+These rules come from the top's routed database (run R13), on which the
+ECO stopped or went wrong five times: the repair's buffering, buffer
+removal and gate cloning stopped on guides that predate the route's
+antenna diodes (RSZ-0074, GRT-0703), and the nets that ``repair_design``
+buffered for slew and capacitance were routed again with detours of up to
+ten times their length (-3.527 ns). Slew and capacitance misses after the
+route are therefore not repaired in the ECO, and stand as misses. The
+repair settings are listed in the table below.
 
 ==========================================  ===============================
 Setting                                     Value

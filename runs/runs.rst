@@ -14,34 +14,45 @@ the clock tree and routing, so those columns are empty until then. DRC
 counts the detailed router's markers where a route was stopped. Area is the
 standard-cell area without synthesis buffers.
 
-===  =============================  =========  ========  ========  =========  =================  ===  ==========
-Run  Level and commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow (gcells)  DRC  Area (um2)
-===  =============================  =========  ========  ========  =========  =================  ===  ==========
-R1   ``vsp_tile``, ``NUM_REGS`` 12  synthesis  --        --        --         --                 --   587,584
-R2   ``vsp_tile``, ``NUM_REGS`` 12  global     -0.611    --        --         --                 --   587,584
-                                    placement
-R3   ``vsp_tile``, 709da34          placement  -0.075    -0.118    --         --                 --   510,419
-R4   ``vsp_top``, first floorplan   placement  -0.857    --        --         19,642             --   --
-R5   ``vsp_top``, 709da34           placement  -0.027    -0.027    --         5,374              --   147,939
-R6   ``vsp_tile``, 092de96          clock      -0.008    -0.008    0.039      --                 --   --
-                                    tree
-R7   ``vsp_tile``, 092de96          global     -1.845    -226.302  -0.019     --                 --   --
-                                    route
-R8   ``vsp_tile``, 1e290bc          global     -0.065    -0.150    0.050      0                  --   --
-                                    route
-R8   ``vsp_tile``, 1e290bc          detailed   --        --        --         --                 341  --
-                                    route,
-                                    stopped
-R9   ``vsp_top``, row swap          global     -0.407    --        -0.044     0                  --   --
-                                    route
-R9   ``vsp_top``, row swap          detailed   --        --        --         --                 82   --
-                                    route,
-                                    stopped
-R10  ``vsp_tile``, cf6e4d9          global     -0.003    -0.003    0.050      0                  --   --
-                                    route
-R11  ``vsp_top``, cf6e4d9           global     -0.535    -12.318   -0.066     0                  --   --
-                                    route
-===  =============================  =========  ========  ========  =========  =================  ===  ==========
+====  =============================  =========  ========  ========  =========  =================  ======  ==========
+Run   Level and commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow (gcells)  DRC     Area (um2)
+====  =============================  =========  ========  ========  =========  =================  ======  ==========
+R1    ``vsp_tile``, ``NUM_REGS`` 12  synthesis  --        --        --         --                 --      587,584
+R2    ``vsp_tile``, ``NUM_REGS`` 12  global     -0.611    --        --         --                 --      587,584
+                                     placement
+R3    ``vsp_tile``, 709da34          placement  -0.075    -0.118    --         --                 --      510,419
+R4    ``vsp_top``, first floorplan   placement  -0.857    --        --         19,642             --      --
+R5    ``vsp_top``, 709da34           placement  -0.027    -0.027    --         5,374              --      147,939
+R6    ``vsp_tile``, 092de96          clock      -0.008    -0.008    0.039      --                 --      --
+                                     tree
+R7    ``vsp_tile``, 092de96          global     -1.845    -226.302  -0.019     --                 --      --
+                                     route
+R8    ``vsp_tile``, 1e290bc          global     -0.065    -0.150    0.050      0                  --      --
+                                     route
+R8    ``vsp_tile``, 1e290bc          detailed   --        --        --         --                 341     --
+                                     route,
+                                     stopped
+R9    ``vsp_top``, row swap          global     -0.407    --        -0.044     0                  --      --
+                                     route
+R9    ``vsp_top``, row swap          detailed   --        --        --         --                 82      --
+                                     route,
+                                     stopped
+R10   ``vsp_tile``, cf6e4d9          global     -0.003    -0.003    0.050      0                  --      --
+                                     route
+R11   ``vsp_top``, cf6e4d9           global     -0.535    -12.318   -0.066     0                  --      --
+                                     route
+R12   ``vsp_tile``, 6b49c8b          global     -0.004    -0.008    0.050      0                  --      --
+                                     route
+R12   ``vsp_tile``, 6b49c8b          detailed   --        --        --         --                 2,282   --
+                                     route,
+                                     running
+R13a  ``vsp_top``, spine blockage    global     -2.192    -74.456   0.013      0                  --      --
+                                     route
+R13   ``vsp_top``, 2c5d74c           global     -0.256    -2.027    -0.086     0                  --      --
+                                     route
+R13   ``vsp_top``, 2c5d74c           detailed   -0.845    -38.114   0.013      --                 0       --
+                                     route
+====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
 ==========
@@ -62,4 +73,6 @@ R8   ``r8_tile_route.rst``
 R9   ``r9_top_route.rst``
 R10  ``r10_tile_padding.rst``
 R11  ``r11_top_tile_views.rst``
+R12  ``r12_tile_route.rst``
+R13  ``r13_top_route.rst``
 ===  ============================================

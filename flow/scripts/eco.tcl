@@ -85,6 +85,13 @@ proc read_extracted {} {
 
 # The port budgets need the parasitics, and the SDC's loads count only once
 # the SPEF is read after them, so it is read on both sides of the SDC.
+# Nets that the repair changes lose their extracted parasitics and are
+# estimated from their placement. Without an estimate the repair fell back
+# to wire-load models, buffered the top's tile nets with sg13g2_buf_1 for a
+# few femtofarads, and the extracted final database read 0.7 pF on them
+# (-5.383 ns).
+source $platform/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_extracted
 read_constraints
@@ -107,11 +114,7 @@ foreach corner $closing_corners {
     }
   }
 }
-# Slew, capacitance and fanout limits count as well. Diodes on a net are
-# loads to the timer too, so a fanout miss may be left that sign-off, which
-# sets diodes aside, does not count.
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {!$failing && !$limits} {
+if {!$failing} {
   puts "eco: nothing to repair"
   save_stage 10_eco
   exit
@@ -151,15 +154,20 @@ set block [ord::get_db_block]
 set before [snapshot]
 set held [release_slices]
 
-# The routed database's guides predate the diodes of the antenna rounds,
-# and the setup repair's buffering builds its trees from them, which
-# stopped it on the top (RSZ-0074). A fresh global route over the routed
-# database ended congested, and the router then refused its guides in the
-# antenna round (DRT-0352). Setup is therefore repaired by sizing and pin
-# swaps only, and repair_design buffers the slew and capacitance misses.
+# The repair changes as few nets as it can: setup by sizing and pin swaps
+# only, hold by delay buffers. On the top's routed database (run R13) the
+# repair's other moves stopped on guides that predate the route's antenna
+# diodes (RSZ-0074, GRT-0703), and the nets that repair_design buffered were
+# routed again with detours of up to ten times their length (net11117:
+# 4,077 um for pins 740 um apart, -3.527 ns), so slew and capacitance misses
+# are left to the placement and route stages. Nets that the repair changes
+# are estimated from their placement, and the extracted parasitics are read
+# again over the estimate of the others.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+estimate_parasitics -placement
+read_extracted
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
 
 # Only new and resized cells move in legalization, so that the routes of
