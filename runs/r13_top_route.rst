@@ -139,3 +139,77 @@ The worst path starts at ``u_const_arbiter.request_id[5]_reg``, whose
 the sixth try buffered 87 nets (56 buffers), resized 20 cells, swapped the
 pins of 9 and added 3 hold buffers, 80 cells in all, and 192 nets were
 routed again.
+
+The seventh try, which repairs setup by sizing and pin swaps only and hold
+by delay buffers, changed 19 cells and routed 58 nets again. Its route and
+three antenna rounds (in their own session) ended with no marker and one
+antenna miss, and the final stage (fill, final database, extraction) read
+the lines below.
+
+::
+
+   eco: 19 instances changed or moved, 58 nets rerouted
+   eco route: 0 markers, 3 antenna rounds
+   final, extracted parasitics
+   slow     setup       0.006      0.000
+   slow     hold        0.092      0.000
+   fast     hold        0.051      0.000
+   limit violations: slew 44, capacitance 51, fanout 10
+
+``signoff run signoff/vsp_top.toml`` on this database, with the tile's
+global-route views and no GDS (the stream takes in the tile's GDS), gave
+the lines below (abridged).
+
+::
+
+   FAIL  placement    3 of 4 items passed, 268 s
+           fail pending/*: nothing fails under the pending row vsp_top:placement: remove the row
+   FAIL  routing      6 of 7 items passed, 294 s
+   OPEN  slack        48 of 57 items passed, 293 s
+           fail recovery/func/slow_1p08V_125C: -0.30253 ns (at least 0), rst_n to u_feeder.start_valid_reg/RESET_B
+           fail setup/func/slow_1p08V_125C: -0.38389 ns (at least 0), u_const_store.g_bank[1].captured_data[95]_reg/Q to u_tile0/load_data[95]
+           fail hold/func/fast_1p32V_m40C: -0.002609 ns (at least 0), u_vertex_in.beat_data[104]_reg/Q to u_vertex_in.u_buffer_high.u_macro/A_DIN[25]
+   OPEN  electrical   0 of 28 items passed, 289 s
+           fail slew/func/slow_1p08V_125C: 118 pins over; worst block_diode_385/A 3.745 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 104 pins over; worst u_const_store.g_bank[1].captured_data[76]_reg/Q 537 fF (at most 300)
+   OPEN  clocks       21 of 24 items passed, 434 s
+           fail slew/func/typ_1p20V_25C: 185.09 ps (at most 150)
+   OPEN  antenna      0 of 1 items passed, 122 s
+           fail nets: 1 nets break an antenna rule: const_data[44] on Metal2 at hold12540/A (ratio 227.48, at most 200.00)
+   OPEN  power        0 of 1 items passed, 368 s
+           error run: the parasitics do not fit the layout (net scan_out\[5\]_buffer not found)
+   OPEN  equiv        4 of 6 items passed, 69 s
+           fail registers: 2036 of 2042 registers' next states differ from the synthesised netlist
+
+The routing, placement, macros, grid, corners, gate-level simulation, sdc,
+constrained and exceptions checks passed, and their pending rows were
+removed. The equivalence checks failed only on the scan that the flow
+inserts: with an ``[[inserted]]`` entry (scan_en held at 0, scan ports not
+compared) both ``equiv`` and ``rtl`` pass on this database. The remaining
+misses stand in ``signoff/pending`` with their figures.
+
+The setup miss of the sign-off check (-0.384 ns) lies on the paths into
+the tiles' ``load_data`` pins, which the tile's global-route Liberty times;
+the flow's own figure (+0.006 ns) comes from the nominal extraction, while
+sign-off times the slow corner at maximum RC, the extraction's capacitance
+times 1.12 (its note on the corners check), and the top's ECO repairs with
+no setup margin. The slew and capacitance misses
+lie on nets that the global-route estimate underrated (the constant store's
+capture registers drive the tiles across the spine) and on the antenna
+diodes beside the tiles' pins. The power check cannot read the SPEF since
+the scan stage names its port buffers ``scan_out[N]_buffer``, with brackets
+inside the name; the stitch script is to name them without.
+
+Flat timing of the own scripts on this database with the tile's
+global-routed database of R12 and its estimated parasitics read the lines
+below.
+
+::
+
+   summary  func     slow     -0.824    -14.240     0.089      0.000   -0.546  FAIL
+   summary  func     fast      1.485      0.000     0.050      0.000   -0.325  FAIL
+   summary  shift    slow     -0.167     -1.945     0.089      0.000   -0.546  FAIL
+   largest clock skew  -0.546 ns, u_const_store.g_bank[1].captured_data[5]_reg/CLK to u_tile1/load_data_q[5]_reg/CLK
+
+Not run in R13: the top's GDS and hand-off views, DRC, LVS and the power,
+drop and levels checks, all of which wait on the tile's routed database.

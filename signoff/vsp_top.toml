@@ -19,6 +19,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Scan flip-flops are swapped in and stitched into chains by the flow's scan
+# stage, after synthesis; the functional mode holds scan_en at 0.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched and their flip-flops swapped after synthesis, in the flow's scan stage"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vsp_top.sdc"]

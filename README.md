@@ -10,12 +10,13 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top placement, run R11](runs/images/vsp_top_place.png)
+![Top placement, run R13](runs/images/vsp_top_place.png)
 
-The design is **not signed off**. Both levels are placed, clock-tree built
-and globally routed at full size without overflow. Neither level has a
-finished detailed route yet, so there is no GDS, no hand-off view from a
-routed database and no whole `signoff run` on a routed database.
+The design is **not signed off**. The top is routed with no router marker,
+repaired on its extracted parasitics and finished (fill, final database,
+SPEF) on the tile's global-route views (run R13). The tile's detailed route
+had not finished when this pass was landed (run R12), so neither level has
+a GDS yet, and the tile has no routed database or hand-off view from one.
 
 ## RTL freeze
 
@@ -30,45 +31,49 @@ failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. Runs R10 and R11 were made with the flow of commit
-cf6e4d9. The bench, coverage and mutant figures come from CI's groups
-(`make ci`) on the frozen RTL. A CI run (`bash .ci/run`) on a clean clone of
-commit c654ced, with an empty HOME, passed in 9 minutes.
+table is `runs/runs.rst`. Run R12 (tile) was made with the flow of commit
+6b49c8b, and run R13 (top) with that of commit 2c5d74c up to the detailed
+route and of commit 68ae7c7 for the ECO and finishing stages. The sign-off
+figures of the top come from `signoff run signoff/vsp_top.toml` on the
+database of run R13 at commit @HEAD@. The bench, coverage and mutant figures
+come from the same sign-off runs on the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
 | Line and branch coverage | 90% each | 100% and 100% at both levels | `--only coverage` |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | CI |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | CI |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.003 ns (TNS -0.003), hold +0.050 ns | R10 |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.535 ns (TNS -12.3) after antenna diodes, hold -0.066 ns | R11, open |
-| Global route overflow | none | 0 at both levels | R10, R11 |
-| Tile detailed route | no marker | stalled at 341 markers (R8); padded cells 25,724 after two iterations, not finished (R10) | open |
-| Top detailed route | no marker | first pass 0 markers, antenna round stalled at 82 (R9); one marker left at iteration 17, not finished (R11) | open |
-| Top and tile registers clocked together | within 300 ps | tile means within 174 ps of the top's (clock tree); flat timing 336 ps worst pair (estimate) | R11, open |
-| Setup and hold in every mode, both corners, extracted | no negative slack | not measured (no routed database) | open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | not measured by sign-off; own estimate: tile's own 1.37% VDD, top's own 2.72% VSS, 2.14% at the tile's cells | own script on R10 and R11, estimate, open |
-| DRC, LVS, antennas | clean | not measured | open |
-| Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 44,781 at global route | R3, R10 |
-| Top's own size | about 11,000 cells (estimate) | 16,528 cells at global route | R11 |
-| Utilization, tile | 58% start | 57.8% start, 61.5% placed, 67.2% at global route | R3, R10 |
-| Utilization, top | 52% start | 48.0% placed, 50.6% at global route | R9, R11 |
-| Channels between tiles | at most 30 um | 29.76 um | R9 |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off run |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | sign-off run |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.004 ns (TNS -0.008) after the antenna diodes, hold +0.050 ns | R12 |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.256 ns (TNS -2.03) after the antenna diodes, hold -0.086 ns | R13, open |
+| Global route overflow | none | 0 at both levels | R12, R13 |
+| Tile detailed route | no marker | 2,282 markers after iteration 18 of 30, still running at the landing; the markers crowd squares of high pin density | R12, open |
+| Top detailed route | no marker | 0 markers, 1 antenna miss after three rounds | R13 |
+| Top setup and hold, extracted, flow's own timing | no negative slack | +0.006 ns setup slow, +0.051 ns hold fast, after the ECO | R13 |
+| Top slack by sign-off, every mode, both corners | no negative slack | setup -0.384 ns, recovery -0.303 ns, hold -0.003 ns | R13, sign-off, open |
+| Top and tile registers clocked together | within 300 ps | tile means within 216 ps of the top's (clock tree); flat timing 546 ps worst pair (tile estimated) | R13, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | not measured by sign-off (its power check cannot read the top's SPEF); own estimate on R10 and R11: tile's own 1.37% VDD, top's own 2.72% VSS, the latter cured by the row cut of R13 | open |
+| DRC, LVS | clean | not measured: no GDS | open |
+| Antennas | clean | top: 1 net (ratio 227 against 200) | R13, open |
+| Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 44,781 at global route | R3, R12 |
+| Top's own size | about 11,000 cells (estimate) | 15,542 cells at global route | R13 |
+| Utilization, tile | 58% start | 57.8% start, 61.5% placed, 67.2% at global route | R3, R12 |
+| Utilization, top | 52% start | 47.9% placed, 50.1% at global route | R13 |
+| Channels between tiles | at most 30 um | 29.76 um | R13 |
 
-The figures at the global route rest on the global router's parasitic
-estimate, and the top's rest on the tile's views written from its
-global-routed database (run R11). The flat-timing and drop figures of the
-own scripts rest on those databases and estimates as well
-(`doc/verification.rst`, section 9), so they are marked as estimates.
+The top's timing rests on the tile's views written from its global-routed
+database (run R12), since the tile has no routed database yet. The flat
+timing figures of the own scripts rest on the tile's global-route estimate
+as well (`doc/verification.rst`, section 9), so they are marked as
+estimates.
 
 ## Die outline
 
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
-| `vsp_tile` | 820.32 | 1,239.84 | 57.8% at the start, 67.2% at global route (R10) |
-| `vsp_top` | 3,370.56 | 1,963.42 | 48.0% placed, 50.6% at global route (R11), counted outside the tile row |
+| `vsp_tile` | 820.32 | 1,239.84 | 57.8% at the start, 67.2% at global route (R12) |
+| `vsp_top` | 3,370.56 | 1,963.42 | 47.9% placed, 50.1% at global route (R13), counted outside the tile row |
 
 ## Status
 
@@ -80,37 +85,42 @@ Closed:
   100% line and branch coverage at both levels.
 - Synthesis, scan replacement and stitching, power grid, placement, clock
   trees and global routes of both levels without overflow. The top's tree
-  accounts for the tiles' insertion delay (run R11).
+  accounts for the tiles' insertion delay (runs R11, R13).
+- The top's detailed route with no marker, its ECO on extracted parasitics
+  and its final database (run R13). Sign-off passes the top's placement,
+  macros, grid, routing, corners, gate-level simulation, equivalence with
+  the synthesised netlist and with the RTL, sdc, constrained and exceptions
+  checks on it.
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
   checks (`make own-checks`, `make own-cases`, `make xprop`,
   `make xprop-cases`).
 
-Open:
-- Detailed routing of the tile: it stalled at 341 Metal2 markers between
-  abutting AOI and OAI cells (run R8). Run R10 pads those cells and meets
-  setup within 3 ps at the global route, but its detailed route had done
-  only two iterations (25,724 markers, as many as R8's) when the run was
-  left. An early iteration takes 17 to 24 minutes, so the next run of the
-  tile's detailed route must start first.
-- Detailed routing of the top: the first pass reached no marker, but the
-  first antenna round stalled at 82 markers in the spine at the east edge of
-  row 1's centre gap (run R9). Run R11, on the tile's global-route views,
-  kept one Metal2 short from iteration 12 to 17 at the west edge of the
-  same gap. The spine under both edges of that gap should be kept free of
-  cells.
-- The antenna diodes beside the tile pins cost the top 0.43 ns of setup
-  (run R11), which the ECO stage is to take back on extracted parasitics.
-- ECO, fill, GDS and hand-off views of both levels. A whole `signoff run`
-  of each level was made on this state (`signoff run signoff/<level>.toml
-  -j 4`): lock, design, bench, coverage, mutants, size and goals pass, and
-  every check that reads the final database cannot run, since none exists.
-  Each of those stands in `signoff/pending` with its reason, with the own
-  scripts' misses, and the verdict is SIGNOFF OPEN. The first figures are
-  recorded in `runs/signoff.csv` (`--record`).
-- Flat timing of the global-routed databases misses setup by 0.562 ns (reset
-  recovery into the tiles) and the 300 ps skew by 36 ps, on estimates.
+Open (each sign-off miss stands in `signoff/pending` with its figure):
+- The tile's detailed route (run R12) was still running at the landing,
+  at 2,282 markers after iteration 18 of 30. Its markers crowd a few squares
+  of the datapath columns with 1.7 times the tile's pin density, on the only
+  horizontal routing layer the tile has (Metal3); the padding of the AOI and
+  OAI cells slowed the route down against R8. A lower pin density in those
+  squares, or a larger tile outline, is the next step. Until then the tile
+  has no routed database, GDS or routed views, and the top has no GDS, so
+  DRC, LVS and the levels check cannot run at either level.
+- The top's sign-off misses (run R13): setup -0.384 ns on tile input paths
+  timed with the tile's global-route views, recovery -0.303 ns from
+  `rst_n`, hold -0.003 ns; slew on 118 pins and capacitance on 104 at the
+  slow corner; one clock gate driving 16 sinks; clock-pin slew 185 ps at
+  typical; one antenna net; 43 constant outputs and the clock-domain
+  crossings not yet listed with their reasons; four nets without parasitics
+  and a SPEF that the power check cannot read, both from the bracketed names
+  of the scan stage's port buffers.
+- The ECO stage repairs setup by sizing and pin swaps and hold by delay
+  buffers only: buffering on the routed database stopped on stale guides,
+  and the nets that `repair_design` buffered were routed again with long
+  detours (run R13). Slew and capacitance misses after the route are left.
+- Flat timing on the top's final database with the tile's global-route
+  estimate misses setup by 0.824 ns and the 300 ps register skew across the
+  tiles by 246 ps.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
@@ -134,7 +144,9 @@ content of its inputs changes. The stages are `tile-synth` to `tile-gds` and
 `top-views` for the hand-off views. `make signoff` builds both levels to
 GDS with their views, runs `signoff run` on each level and then the own
 scripts. `THREADS` sets the thread count (4 by default) and
-`ROUTE_THREADS` that of detailed routing (8).
+`ROUTE_THREADS` that of detailed routing (8). `ROUTE_RESUME=1` lets the
+detailed-route stage take its first pass from the database that an earlier
+run of it kept (`9_route_first.odb`).
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF
 PASS signs a level off), Yosys with `read_slang`, OpenROAD and OpenSTA,
