@@ -843,3 +843,52 @@ regions).
 Not run on these databases: ``make own-cases`` and the four-state
 simulation, which section 7 ran on the tile's global-routed netlist of run
 R8.
+
+9.7 Results on the top's final database
+---------------------------------------
+
+The checks were run on the top's final database of run R13 (routed,
+repaired in the ECO stage and extracted) with the tile's global-routed
+database of run R12 and its estimated parasitics, since the tile's detailed
+route had not finished:
+
+   ``make own-checks OWN_TILE_STAGE=8_grt OWN_TOP_STAGE=final``
+
+The flat timing is listed in the table below, in ns.
+
+=======  ======  =========  =========  ========  ========  ===========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Largest skew
+=======  ======  =========  =========  ========  ========  ===========
+func     slow    -0.824     -14.240    0.089     0.000     0.546
+func     fast    1.485      0.000      0.050     0.000     0.325
+shift    slow    -0.167     -1.945     0.089     0.000     0.546
+shift    fast    4.126      0.000      0.050     0.000     0.325
+capture  slow    -0.167     -1.945     0.089     0.000     0.546
+capture  fast    4.126      0.000      0.050     0.000     0.325
+=======  ======  =========  =========  ========  ========  ===========
+
+Every run fails on setup at the slow corner or on skew. Hold is met at both
+corners, and every loaded net has parasitics. The largest skew lies
+between ``u_const_store.g_bank[1].captured_data[5]_reg`` and
+``u_tile1/load_data_q[5]_reg``: the constant store's capture registers
+are clocked early against the tiles' registers, which their paths into
+the tiles also show in the sign-off run (setup -0.384 ns on
+``u_tile0/load_data[95]``). The tile's figures rest on its global-route
+estimate.
+
+The supply drop gave the lines below. The top's own VSS drop fell from
+2.72% (section 9.6) to 0.75%, since the row just above each macro row,
+whose VSS rail had no via over the macros, is now cut (floorplan document,
+section 3.7). The tile's own VDD drop (1.37%) still exceeds its 1.0%, as an
+estimate at 10% input activity on its global-routed database.
+
+::
+
+   power                        4.7100e-02 W
+   VDD  own drop                   9.24 mV   0.77 %  (290495 nodes)
+   VDD  tile's own drop           16.45 mV   1.37 %
+   VDD  at the tile's cells       25.69 mV   2.14 %  limit 3.0 %
+   VSS  own drop                   9.00 mV   0.75 %  (290483 nodes)
+   VSS  tile's own drop            9.15 mV   0.76 %
+   VSS  at the tile's cells       18.15 mV   1.51 %  limit 3.0 %
+   verdict: PASS

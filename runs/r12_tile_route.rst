@@ -42,9 +42,22 @@ detailed route read the counts below after each iteration.
    [INFO DRT-0199]   Number of violations = 3953.
    [INFO DRT-0199]   Number of violations = 3662.
    [INFO DRT-0199]   Number of violations = 2771.
+   [INFO DRT-0199]   Number of violations = 2327.
+   [INFO DRT-0199]   Number of violations = 1986.
+   [INFO DRT-0199]   Number of violations = 1607.
+   [INFO DRT-0199]   Number of violations = 1585.
+   [INFO DRT-0199]   Number of violations = 1482.
+   [INFO DRT-0199]   Number of violations = 1420.
+   [INFO DRT-0199]   Number of violations = 4314.
+   [INFO DRT-0199]   Number of violations = 2282.
+   [INFO DRT-0199]   Number of violations = 1489.
+   [INFO DRT-0199]   Number of violations = 1193.
+   [INFO DRT-0199]   Number of violations = 1011.
 
 R8 read 2,600 markers after iteration 5 and 869 after iteration 10; R12
-read 5,246 and 2,771. The padding therefore slowed the route down rather
+read 5,246 and 2,771. At iteration 17 the count rose to 4,314 for one
+iteration, as the router widened its search, and it read 1,011 after
+iteration 21. The padding therefore slowed the route down rather
 than curing it. The router's report after iteration 10 places the markers
 (2,102 shorts, 669 spacing) in the same squares as R8's: 646 in x 450 to
 500 um, y 250 to 350 um, 777 in x 250 to 300 um, y 400 to 550 um, and
@@ -67,3 +80,20 @@ whose Metal2 access the one horizontal layer (Metal3) above cannot relieve.
 The tile routes on Metal2 to Metal4 only, with 67.2% of its core filled at
 the global route. Padding one fifth of the cells took area from the rest of
 the column without lowering the pin density in these squares.
+
+Iterations took 10 to 19 minutes each from the tenth on, with the top's
+runs and the sign-off runs on the machine, so the route was still running
+at iteration 22 of 30 when this pass was landed (1,011 markers after
+iteration 21). Its first pass is written to ``9_route_first.odb`` when it
+ends; the detailed-route stage can then take it up with ``ROUTE_RESUME=1``
+(the flow of commit cc2c953), going to the ECO without antenna rounds if
+markers are left.
+
+Not run in R12: the tile's ECO, fill, final database, GDS and views from a
+routed database, and every sign-off check that reads them. The top of run
+R13 was built on this run's global-route views.
+
+The next step is to lower the pin density of the hot squares (a larger
+tile outline, or spreading the small gates there in placement), judged by
+the detailed router's first iterations, since the global route shows no
+overflow there.

@@ -211,5 +211,17 @@ below.
    summary  shift    slow     -0.167     -1.945     0.089      0.000   -0.546  FAIL
    largest clock skew  -0.546 ns, u_const_store.g_bank[1].captured_data[5]_reg/CLK to u_tile1/load_data_q[5]_reg/CLK
 
+With the pending rows of the passed checks removed and scan listed as
+inserted, the whole run was made again with ``--record``, which wrote the
+top's figures to ``runs/signoff.csv``. Its verdict line reads:
+
+::
+
+   SIGNOFF OPEN vsp_top (not signed off): 18 passed; open: structure, crossings, antenna, power, ir, drc, lvs, parasitics, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults, record
+
+The own supply-drop script on the same databases read the top's own drop
+as 0.77% on VDD and 0.75% on VSS (2.72% on VSS in R11, before the row
+cut), and 2.14% at the tile's cells.
+
 Not run in R13: the top's GDS and hand-off views, DRC, LVS and the power,
 drop and levels checks, all of which wait on the tile's routed database.

@@ -8,7 +8,8 @@ Bayou-VSP run table
 Every run that decided something is listed in the table below, newest
 last. Slacks are setup at the slow corner (1.08 V, 125 C) with 5% derate
 and 0.22 ns of uncertainty, on the parasitics of the stage (the placement
-estimate, and the global route's estimate at the global route). Hold is
+estimate, the global route's estimate at the global route, and the
+extraction after the detailed route). Hold is
 the worst of both corners. Hold, overflow and DRC are not measured before
 the clock tree and routing, so those columns are empty until then. DRC
 counts the detailed router's markers where a route was stopped. Area is the
@@ -43,7 +44,7 @@ R11   ``vsp_top``, cf6e4d9           global     -0.535    -12.318   -0.066     0
                                      route
 R12   ``vsp_tile``, 6b49c8b          global     -0.004    -0.008    0.050      0                  --      --
                                      route
-R12   ``vsp_tile``, 6b49c8b          detailed   --        --        --         --                 2,282   --
+R12   ``vsp_tile``, 6b49c8b          detailed   --        --        --         --                 1,011   --
                                      route,
                                      running
 R13a  ``vsp_top``, spine blockage    global     -2.192    -74.456   0.013      0                  --      --
@@ -52,6 +53,8 @@ R13   ``vsp_top``, 2c5d74c           global     -0.256    -2.027    -0.086     0
                                      route
 R13   ``vsp_top``, 2c5d74c           detailed   -0.845    -38.114   0.013      --                 0       --
                                      route
+R13   ``vsp_top``, 68ae7c7           ECO and    0.006     0.000     0.051      --                 0       --
+                                     final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records

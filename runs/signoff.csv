@@ -2,4 +2,15 @@ name,figure,value
 vsp_tile,bench_cycles_per_vertex,20.36
 vsp_tile,synth_cells,47804
 vsp_top,bench_cycles_per_vertex,20.36
+vsp_top,cell_area_um2,281642
+vsp_top,core_area_um2,6.61243e+06
+vsp_top,die_area_um2,6.61782e+06
+vsp_top,excepted_endpoints,8270
+vsp_top,exceptions,10
+vsp_top,hold_slack_ns,-0.002609
+vsp_top,max_delays_ns,7.5
+vsp_top,period_ns,7.5
+vsp_top,setup_slack_ns,-0.383887
 vsp_top,synth_cells,8589
+vsp_top,timed_endpoints,21128
+vsp_top,wire_length_um,3.28991e+06

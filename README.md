@@ -33,10 +33,12 @@ The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
 table is `runs/runs.rst`. Run R12 (tile) was made with the flow of commit
 6b49c8b, and run R13 (top) with that of commit 2c5d74c up to the detailed
-route and of commit 68ae7c7 for the ECO and finishing stages. The sign-off
-figures of the top come from `signoff run signoff/vsp_top.toml` on the
-database of run R13 at commit @HEAD@. The bench, coverage and mutant figures
-come from the same sign-off runs on the frozen RTL.
+route and of commit 68ae7c7 for the ECO and finishing stages. The top's
+sign-off figures come from `signoff run signoff/vsp_top.toml --record` on
+the database of run R13 with the configuration of commit fa8d9c1, and the
+bench, coverage and mutant figures from the same run and the tile's. CI
+(`bash .ci/run`) passed on a clean clone of commit fa8d9c1 with an empty
+HOME in 13 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,12 +50,12 @@ come from the same sign-off runs on the frozen RTL.
 | Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.004 ns (TNS -0.008) after the antenna diodes, hold +0.050 ns | R12 |
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.256 ns (TNS -2.03) after the antenna diodes, hold -0.086 ns | R13, open |
 | Global route overflow | none | 0 at both levels | R12, R13 |
-| Tile detailed route | no marker | 2,282 markers after iteration 18 of 30, still running at the landing; the markers crowd squares of high pin density | R12, open |
+| Tile detailed route | no marker | 1,011 markers after iteration 21 of 30, still running at the landing; the markers crowd squares of high pin density | R12, open |
 | Top detailed route | no marker | 0 markers, 1 antenna miss after three rounds | R13 |
 | Top setup and hold, extracted, flow's own timing | no negative slack | +0.006 ns setup slow, +0.051 ns hold fast, after the ECO | R13 |
 | Top slack by sign-off, every mode, both corners | no negative slack | setup -0.384 ns, recovery -0.303 ns, hold -0.003 ns | R13, sign-off, open |
 | Top and tile registers clocked together | within 300 ps | tile means within 216 ps of the top's (clock tree); flat timing 546 ps worst pair (tile estimated) | R13, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | not measured by sign-off (its power check cannot read the top's SPEF); own estimate on R10 and R11: tile's own 1.37% VDD, top's own 2.72% VSS, the latter cured by the row cut of R13 | open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | not measured by sign-off (its power check cannot read the top's SPEF); own estimate at 10% activity: tile's own 1.37% VDD (over its 1.0%), top's own 0.77% VDD and 0.75% VSS (2.72% VSS in R11, before the row cut), 2.14% at the tile's cells | own script on R12 and R13, estimate, open |
 | DRC, LVS | clean | not measured: no GDS | open |
 | Antennas | clean | top: 1 net (ratio 227 against 200) | R13, open |
 | Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 44,781 at global route | R3, R12 |
@@ -87,10 +89,12 @@ Closed:
   trees and global routes of both levels without overflow. The top's tree
   accounts for the tiles' insertion delay (runs R11, R13).
 - The top's detailed route with no marker, its ECO on extracted parasitics
-  and its final database (run R13). Sign-off passes the top's placement,
-  macros, grid, routing, corners, gate-level simulation, equivalence with
-  the synthesised netlist and with the RTL, sdc, constrained and exceptions
-  checks on it.
+  and its final database (run R13). The top's whole sign-off run on it
+  reads SIGNOFF OPEN with 18 checks passed, among them placement, macros,
+  grid, routing, corners, gate-level simulation, equivalence with the
+  synthesised netlist and with the RTL, sdc, constrained and exceptions.
+  The tile's whole run reads SIGNOFF OPEN with 7 passed, every check of a
+  final database waiting on its route.
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
@@ -99,7 +103,7 @@ Closed:
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 - The tile's detailed route (run R12) was still running at the landing,
-  at 2,282 markers after iteration 18 of 30. Its markers crowd a few squares
+  at 1,011 markers after iteration 21 of 30. Its markers crowd a few squares
   of the datapath columns with 1.7 times the tile's pin density, on the only
   horizontal routing layer the tile has (Metal3); the padding of the AOI and
   OAI cells slowed the route down against R8. A lower pin density in those
@@ -110,7 +114,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   timed with the tile's global-route views, recovery -0.303 ns from
   `rst_n`, hold -0.003 ns; slew on 118 pins and capacitance on 104 at the
   slow corner; one clock gate driving 16 sinks; clock-pin slew 185 ps at
-  typical; one antenna net; 43 constant outputs and the clock-domain
+  typical on one clock pin; one antenna net; 43 constant outputs and the clock-domain
   crossings not yet listed with their reasons; four nets without parasitics
   and a SPEF that the power check cannot read, both from the bracketed names
   of the scan stage's port buffers.
