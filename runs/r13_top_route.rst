@@ -219,6 +219,11 @@ top's figures to ``runs/signoff.csv``. Its verdict line reads:
 
    SIGNOFF OPEN vsp_top (not signed off): 18 passed; open: structure, crossings, antenna, power, ir, drc, lvs, parasitics, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults, record
 
+The structure check's 43 constant outputs are constant by design: bits 0
+to 6 of each output component (FP24 results widened to FP32) and the
+register read data above bit 15 but bit 19. Listed under ``[[allow]]``
+with these reasons, the check passes (``--only structure``).
+
 The own supply-drop script on the same databases read the top's own drop
 as 0.77% on VDD and 0.75% on VSS (2.72% on VSS in R11, before the row
 cut), and 2.14% at the tile's cells.

@@ -19,6 +19,21 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Outputs that are constant by design. The 24-bit float of the datapath
+# widens to FP32 with seven zero bits below its 16-bit mantissa (specification,
+# section 3.1), so bits 0 to 6 of each output component are zero. The
+# register map has no field above bit 15 but the status word's register count
+# (bits 20 to 16), which holds 8, so bits 16 to 18 and 20 to 31 read zero.
+[[allow]]
+what   = "constant_output"
+names  = ["vout_data[0]", "vout_data[1]", "vout_data[2]", "vout_data[3]", "vout_data[4]", "vout_data[5]", "vout_data[6]", "vout_data[32]", "vout_data[33]", "vout_data[34]", "vout_data[35]", "vout_data[36]", "vout_data[37]", "vout_data[38]", "vout_data[64]", "vout_data[65]", "vout_data[66]", "vout_data[67]", "vout_data[68]", "vout_data[69]", "vout_data[70]", "vout_data[96]", "vout_data[97]", "vout_data[98]", "vout_data[99]", "vout_data[100]", "vout_data[101]", "vout_data[102]"]
+reason = "FP24 results widen to FP32 with seven zero mantissa bits below the FP24 mantissa"
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register field lies above bit 15 but the status word's register count, 8 in bits 20 to 16"
+
 # Scan flip-flops are swapped in and stitched into chains by the flow's scan
 # stage, after synthesis; the functional mode holds scan_en at 0.
 [[inserted]]

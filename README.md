@@ -93,6 +93,9 @@ Closed:
   reads SIGNOFF OPEN with 18 checks passed, among them placement, macros,
   grid, routing, corners, gate-level simulation, equivalence with the
   synthesised netlist and with the RTL, sdc, constrained and exceptions.
+  The structure check passes as well once the 43 outputs that are constant
+  by design are listed with their reasons (`--only structure`, after that
+  run).
   The tile's whole run reads SIGNOFF OPEN with 7 passed, every check of a
   final database waiting on its route.
 - Own scripts with bad inputs that each rejects: flat timing across the
@@ -114,8 +117,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   timed with the tile's global-route views, recovery -0.303 ns from
   `rst_n`, hold -0.003 ns; slew on 118 pins and capacitance on 104 at the
   slow corner; one clock gate driving 16 sinks; clock-pin slew 185 ps at
-  typical on one clock pin; one antenna net; 43 constant outputs and the clock-domain
-  crossings not yet listed with their reasons; four nets without parasitics
+  typical on one clock pin; one antenna net; the clock-domain crossings
+  not yet listed with their schemes; four nets without parasitics
   and a SPEF that the power check cannot read, both from the bracketed names
   of the scan stage's port buffers.
 - The ECO stage repairs setup by sizing and pin swaps and hold by delay
