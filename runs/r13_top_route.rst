@@ -224,6 +224,13 @@ to 6 of each output component (FP24 results widened to FP32) and the
 register read data above bit 15 but bit 19. Listed under ``[[allow]]``
 with these reasons, the check passes (``--only structure``).
 
+A trial set of ``[[crossing]]`` entries for the register port and the
+resets (``--only crossings``, not kept) matched none of the data crossings
+by the names given and showed ``prst_n`` reaching front-end registers
+beside its synchroniser (``u_reg_front.fresh_write[0]_reg``,
+``u_reg_front.reg_ack_reg``), which is to be read against the
+specification (section 6.2) before the reset entry is written.
+
 The own supply-drop script on the same databases read the top's own drop
 as 0.77% on VDD and 0.75% on VSS (2.72% on VSS in R11, before the row
 cut), and 2.14% at the tile's cells.

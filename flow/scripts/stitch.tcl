@@ -112,7 +112,10 @@ proc drive_port {bterm net near} {
     }
   }
 
-  set name [$bterm getName]
+  # Names without brackets: scan_out[4]_buffer came out of the SPEF as
+  # scan_out\[4\]_buffer, which sign-off's power check could not match to
+  # the netlist (run R13).
+  set name [string map {[ _ ] {}} [$bterm getName]]
   set port_net [odb::dbNet_create $block "${name}_port"]
   $bterm connect $port_net
   set master [[ord::get_db] findMaster sg13g2_buf_2]

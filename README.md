@@ -120,7 +120,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   typical on one clock pin; one antenna net; the clock-domain crossings
   not yet listed with their schemes; four nets without parasitics
   and a SPEF that the power check cannot read, both from the bracketed names
-  of the scan stage's port buffers.
+  of the scan stage's port buffers (the scan stage now names them without
+  brackets, which no run has used yet).
 - The ECO stage repairs setup by sizing and pin swaps and hold by delay
   buffers only: buffering on the routed database stopped on stale guides,
   and the nets that `repair_design` buffered were routed again with long
