@@ -37,8 +37,8 @@ route and of commit 68ae7c7 for the ECO and finishing stages. The top's
 sign-off figures come from `signoff run signoff/vsp_top.toml --record` on
 the database of run R13 with the configuration of commit fa8d9c1, and the
 bench, coverage and mutant figures from the same run and the tile's. CI
-(`bash .ci/run`) passed on a clean clone of commit fa8d9c1 with an empty
-HOME in 13 minutes.
+(`bash .ci/run`) passed on a clean clone of commit 5e91245 with an empty
+HOME in 9 minutes; later commits change only text.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
