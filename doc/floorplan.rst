@@ -50,14 +50,23 @@ Area at placement                                         583,100
 At 58% the core needs 1,005,300 um2. With a core width of 818.40 um (the die
 less two sites at each side) that is 1,228.4 um, which the 326 rows of a
 1,232.28 um core round to 57.8%. One row is left free at the south and north
-edges. The sizes are listed in the table below.
+edges.
+
+That first outline filled 67.2% of its core at the global route, with the
+port buffers, the clock tree and the repair buffers in, and its detailed
+route stalled twice (runs R8 and R12) in the datapath columns, where small
+gates with three or four pins each crowd Metal2 and the one horizontal
+layer above them. The outline is therefore 40 rows (151.20 um) taller, so
+that the same cells fill about 60% at the global route, and the placement
+density target is 0.62 in place of 0.68. The extra rows go to the columns;
+the control band keeps its depth. The sizes are listed in the table below.
 
 ==================  ===================  =====================
 Item                Die                  Core
 ==================  ===================  =====================
 Width (um)          820.32               818.40
-Height (um)         1,239.84             1,232.28
-Area (um2)          1,017,066            1,008,498
+Height (um)         1,391.04             1,383.48
+Area (um2)          1,141,098            1,132,240
 ==================  ===================  =====================
 
 2.2 Bit slices
@@ -87,8 +96,9 @@ s           Scalar unit, reduction, scalar operand           15.0%    156.00 x 9
 The columns span x = 0.96 to 166.56, 332.16, 488.16, 653.76 and 819.36 um.
 The shares put the band's south edge at y = 975.24 um (69 rows). At that
 depth the band filled to 85% once the clock tree and hold buffers were in,
-and its routes detoured by up to 1.8 ns (run R7), so the band now starts at
-y = 873.18 um (96 rows) and the columns end there.
+and its routes detoured by up to 1.8 ns (run R7), so the band is 96 rows
+deep. In the taller outline it starts at y = 1,024.38 um and the columns end
+there.
 
 Flip-flops are assigned to a region by name. Names in the register file carry
 the component, names of vec4 pipeline arrays carry the lane as their first
@@ -104,6 +114,9 @@ The rest of the logic is placed around them. In the placed tile of run R8,
 --------
 
 Every signal pin is on the north edge, on Metal2, at least two tracks apart.
+Each port but the clock has a buffer of its own beside its pin, inserted
+ahead of the first repair at both levels, so that the outside sees one
+known load or driver.
 The pins are grouped by interface in the order listed in the table below,
 which follows the top. The fetch group lies under the tile's opening in macro
 row 1, and the hub group faces the centre of the spine. Tiles 2 and 3 are
@@ -240,17 +253,28 @@ what that cost. The stage stops on any overflow. Detailed routing is started
 only when setup is also within 0.1 ns and hold is met at both corners. With
 these settings the detailed route stalled at about 340 markers, mostly
 shorts on Metal2 between abutting ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``
-cells in a few squares where the cell pins crowd (run R8). Each of these
-cells therefore keeps one free site on its right in every legalization from
-the detailed placement on, and the padding is taken off before the antenna
-diodes and the fill, which may use the free sites. The padded cells need a
-little more of Metal3, whose adjustment is 0.05 for that reason (run R10).
+cells in a few squares where the cell pins crowd (run R8). Padding those
+cells with one free site each (runs R10 and R12) slowed the route instead:
+1,011 markers were left after 21 iterations, in the same squares, which
+held 1.7 times the tile's pins per unit of area. The padding was therefore
+dropped, and the outline was made taller (section 2.1, run R14). A global
+route with 0.5 on Metal2 and 0.15 on Metal3 in the taller outline ran
+congested in its incremental routes after each repair round, whose detours
+took setup from +0.05 ns to -0.80 ns, so the adjustments above stay.
 A detailed route ends at its 30th iteration at the latest, with its markers
 reported, and the database of its first pass is kept before the antenna
 rounds. A first pass that ends with markers gets no antenna round, since
 each round would spend the iterations again on the same markers; its
 antenna misses are reported. ``ROUTE_RESUME=1`` takes the first pass from
 the kept database of an earlier run on the same global route.
+
+The kit has one set of extraction rules, at nominal RC, while sign-off
+times the slow corner at maximum RC and the fast one at minimum RC, about
+11% either side. The ECO and finishing stages and the timing views
+therefore scale the nominal extraction by 1.12 for the slow corner and by
+0.88 for the fast one (adjust_rc on resistance and both capacitances), and
+read one SPEF a corner. In run R13 the top's ECO, timed at nominal RC, met
+setup by 0.006 ns where sign-off read -0.384 ns.
 
 After detailed routing the tile is extracted and timed at both corners. Any
 negative slack is repaired on the extracted parasitics in an ECO stage,
@@ -315,13 +339,13 @@ keep whole rows.
 =================  ===============  ============  ============================================
 Row                y (um)           Height (um)   Contents
 =================  ===============  ============  ============================================
-Tiles              0 to 1,239.84    1,239.84      ``u_tile0`` to ``u_tile3``
-Spine              to 1,421.28      181.44        Hub, constant arbiter and capture, feeder
-Row 1              to 1,540.06      118.78        Constant store, four 256x48 macros
-Channel 2          to 1,632.96      92.90         Vertex input, drain
-Row 2              to 1,751.74      118.78        Input and output buffers, four 256x48 macros
-Channel 3          to 1,844.64      92.90         Fetch capture, register port
-Row 3              to 1,963.42      118.78        Instruction banks, four 256x64 macros
+Tiles              0 to 1,391.04    1,391.04      ``u_tile0`` to ``u_tile3``
+Spine              to 1,572.48      181.44        Hub, constant arbiter and capture, feeder
+Row 1              to 1,691.26      118.78        Constant store, four 256x48 macros
+Channel 2          to 1,784.16      92.90         Vertex input, drain
+Row 2              to 1,902.94      118.78        Input and output buffers, four 256x48 macros
+Channel 3          to 1,995.84      92.90         Fetch capture, register port
+Row 3              to 2,114.62      118.78        Instruction banks, four 256x64 macros
 =================  ===============  ============  ============================================
 
 The instruction banks take the north row because they fill it but for
@@ -332,8 +356,9 @@ them. The buffer row in the middle leaves 984 um free for gaps.
 
 Channel 3 carries the nets along the fetch banks that channel 2 carried
 before (section 3.4), so it is as tall as channel 2, six rows more than the
-first floorplan. The die is 3,370.56 by 1,963.42 um (6.62 mm2), and the core
-is the die up to the last whole row (1,961.82 um).
+first floorplan. Every row above the tiles moved north by 151.20 um when the tile
+outline grew (section 2.1, run R14); their order and gaps are unchanged. The die is 3,370.56 by 2,114.62 um (7.13 mm2), and the core
+is the die up to the last whole row (2,113.02 um).
 
 3.2 Macros
 ----------
@@ -347,18 +372,18 @@ Instance                                        x (um)      y (um)      Orient
 ``u_tile1``                                     850.08      0.00        R0
 ``u_tile2``                                     1,700.16    0.00        MY
 ``u_tile3``                                     2,550.24    0.00        MY
-``u_const_store.g_bank[0].u_low``               319.52      1,421.28    R0
-``u_const_store.g_bank[1].u_low``               992.80      1,421.28    R0
-``u_const_store.g_bank[0].u_high``              1,781.28    1,421.28    R0
-``u_const_store.g_bank[1].u_high``              2,454.56    1,421.28    R0
-``u_vertex_in.u_buffer_low``                    159.84      1,632.96    R0
-``u_vertex_in.u_buffer_high``                   916.16      1,632.96    R0
-``u_drain.u_buffer_low``                        1,857.92    1,632.96    R0
-``u_drain.u_buffer_high``                       2,614.24    1,632.96    R0
-``u_fetch_a.u_bank_even``                       0.00        1,844.64    R0
-``u_fetch_a.u_bank_odd``                        786.88      1,844.64    R0
-``u_fetch_b.u_bank_even``                       1,799.20    1,844.64    R0
-``u_fetch_b.u_bank_odd``                        2,586.08    1,844.64    R0
+``u_const_store.g_bank[0].u_low``               319.52      1,572.48    R0
+``u_const_store.g_bank[1].u_low``               992.80      1,572.48    R0
+``u_const_store.g_bank[0].u_high``              1,781.28    1,572.48    R0
+``u_const_store.g_bank[1].u_high``              2,454.56    1,572.48    R0
+``u_vertex_in.u_buffer_low``                    159.84      1,784.16    R0
+``u_vertex_in.u_buffer_high``                   916.16      1,784.16    R0
+``u_drain.u_buffer_low``                        1,857.92    1,784.16    R0
+``u_drain.u_buffer_high``                       2,614.24    1,784.16    R0
+``u_fetch_a.u_bank_even``                       0.00        1,995.84    R0
+``u_fetch_a.u_bank_odd``                        786.88      1,995.84    R0
+``u_fetch_b.u_bank_even``                       1,799.20    1,995.84    R0
+``u_fetch_b.u_bank_odd``                        2,586.08    1,995.84    R0
 ==============================================  ==========  ==========  ======
 
 Both low halves of the constant store sit west of the centre and both high
@@ -469,13 +494,13 @@ them. The regions are listed in the table below.
 ==========  ==============================  ================================  =====================================
 Region      x (um)                          y (um)                            Registers
 ==========  ==============================  ================================  =====================================
-Input       0 to 1,150.00                   1,540.06 to 1,632.96 (channel 2)  ``u_vertex_in``
-Preload     1,150.00 to 1,512.64            1,540.06 to 1,632.96 (channel 2)  ``u_vertex_in.read_data``
-Centre      1,512.64 to 1,857.92            1,540.06 to 1,632.96 (channel 2)  ``u_drain`` write stage
-Output      1,857.92 to 3,370.56            1,540.06 to 1,632.96 (channel 2)  ``u_drain`` output queue and stage
-Fetch A     0 to 1,300.00                   1,751.74 to 1,844.64 (channel 3)  ``u_fetch_a``
-Port        1,300.00 to 2,070.56            1,751.74 to 1,844.64 (channel 3)  ``u_reg_front``, ``u_reg_core``
-Fetch B     2,070.56 to 3,370.56            1,751.74 to 1,844.64 (channel 3)  ``u_fetch_b``
+Input       0 to 1,150.00                   1,691.26 to 1,784.16 (channel 2)  ``u_vertex_in``
+Preload     1,150.00 to 1,512.64            1,691.26 to 1,784.16 (channel 2)  ``u_vertex_in.read_data``
+Centre      1,512.64 to 1,857.92            1,691.26 to 1,784.16 (channel 2)  ``u_drain`` write stage
+Output      1,857.92 to 3,370.56            1,691.26 to 1,784.16 (channel 2)  ``u_drain`` output queue and stage
+Fetch A     0 to 1,300.00                   1,902.94 to 1,995.84 (channel 3)  ``u_fetch_a``
+Port        1,300.00 to 2,070.56            1,902.94 to 1,995.84 (channel 3)  ``u_reg_front``, ``u_reg_core``
+Fetch B     2,070.56 to 3,370.56            1,902.94 to 1,995.84 (channel 3)  ``u_fetch_b``
 ==========  ==============================  ================================  =====================================
 
 The preload capture sits next to the centre gaps, where its bus leaves for
@@ -496,8 +521,8 @@ over the centre gap of row 3, with the clock at the centre of the edge.
 ================================================  ======  ===========  ====================
 Ports                                             Edge    Layers       Range (um)
 ================================================  ======  ===========  ====================
-``vin_*``                                         West    M3, M5       y 1,545 to 1,628
-``vout_*``                                        East    M3, M5       y 1,545 to 1,628
+``vin_*``                                         West    M3, M5       y 1,696 to 1,779
+``vout_*``                                        East    M3, M5       y 1,696 to 1,779
 ``reg_*``, ``pclk``, ``prst_n``                   North   M2, M4       x 1,576 to 1,675
 ``clk``                                           North   M4           x 1,685.28
 ``rst_n``, ``scan_*``, ``test_mode``              North   M2, M4       x 1,695 to 1,795
@@ -571,7 +596,7 @@ horizontal tracks run short, so Metal3 and Metal5 keep more of their tracks
 from the clock tree on, as listed in the table below. The global route must
 finish without overflow before detailed routing starts.
 
-Below row 1's centre gap (x 1,560 to 1,810 um, y 1,239.84 to 1,421.28 um)
+Below row 1's centre gap (x 1,560 to 1,810 um, y 1,391.04 to 1,572.48 um)
 Metal2 keeps only 40% of its capacity in the global route, so that the
 buses come down on Metal4 and leave Metal2 to the pins of the hub's cells.
 The detailed routes of runs R9 and R11 stalled on Metal2 shorts among the

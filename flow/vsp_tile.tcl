@@ -19,8 +19,8 @@ set synth_abc_load    6.0
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set die_area          {0 0 820.32 1239.84}
-set core_area         {0.96 3.78 819.36 1236.06}
+set die_area          {0 0 820.32 1391.04}
+set core_area         {0.96 3.78 819.36 1387.26}
 set signal_layers     Metal2-Metal4
 set layer_adjustment  {Metal2 0.65 Metal3 0.5 Metal4 0.15}
 set row_min_width     0
@@ -65,16 +65,16 @@ set pdn_macro_grids   {}
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-set place_density     0.68
+# The outline is 40 rows taller than the first one (1,239.84 um), which
+# filled 67% of its core at the global route and stalled the detailed route
+# on Metal2 and Metal3 in the datapath columns (runs R8 and R12). The
+# density target follows it down, so that no part of a column is packed
+# tighter than the whole tile was.
+set place_density     0.62
 set place_timing      1
 set place_routability 0
 set util_exclude      {}
 set congestion_map    0
-
-# The detailed router left Metal2 shorts between abutting AOI and OAI cells of
-# the datapath columns, whose pins crowd the same tracks. Each keeps a free
-# site on its right.
-set place_padding_masters {sg13g2_o21ai_1 sg13g2_a21oi_1}
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -99,11 +99,18 @@ set repair_hold_margin    0.05
 
 # Metal3 is the tile's only horizontal routing layer, so it keeps more of
 # its tracks than the floorplan's estimate gives it, and Metal2 more as well.
-# With the padded cells Metal3 overflowed in one gcell at 0.1. These
-# adjustments replace layer_adjustment from the clock tree on.
+# With 0.5 on Metal2 and 0.15 on Metal3 the incremental global routes after
+# each repair round ran congested, and their detours took setup from +0.05
+# to -0.80 ns (run R14). These adjustments replace layer_adjustment from the
+# clock tree on.
 set route_layer_adjustment {Metal2 0.4 Metal3 0.05 Metal4 0.15}
 set route_region_adjustment {}
 set route_overflow_limit  0
+
+# Extraction scales for the closing stages and the views: sign-off times the
+# slow corner at maximum RC and the fast one at minimum RC, about 11% either
+# side of the kit's nominal rules.
+set rc_corner_factors     {slow 1.12 fast 0.88}
 set route_repair          2
 set route_setup_margin    0.05
 set eco_setup_margin      0.05
@@ -131,7 +138,7 @@ set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 # The band is 96 rows deep with flip-flops on at most 45% of a row. At 69
 # rows and 60% it filled to 85% once the clock tree and hold buffers were in,
 # and its routes on Metal2 to Metal4 then detoured by up to 1.8 ns.
-set slice_band_y      873.18
+set slice_band_y      1024.38
 set slice_fill        0.45
 set slice_columns {
   x 0.96   166.56

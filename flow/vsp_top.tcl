@@ -21,8 +21,8 @@ set synth_abc_load    6.0
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set die_area          {0 0 3370.56 1963.42}
-set core_area         {0 0 3370.56 1961.82}
+set die_area          {0 0 3370.56 2114.62}
+set core_area         {0 0 3370.56 2113.02}
 set signal_layers     Metal2-Metal5
 set layer_adjustment  {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
@@ -40,9 +40,9 @@ set row_halo          {2.0 4.0}
 # The centre gaps of the three macro rows carry the buses between the north
 # edge, the channels and the spine, and take no cells.
 set place_blockages {
-  1589.28 1421.28 1781.28 1540.06
-  1512.64 1632.96 1857.92 1751.74
-  1571.36 1844.64 1799.20 1963.42
+  1589.28 1572.48 1781.28 1691.26
+  1512.64 1784.16 1857.92 1902.94
+  1571.36 1995.84 1799.20 2114.62
 }
 
 # Instance pattern, lower-left corner in um, orientation. Tiles 2 and 3 are
@@ -53,48 +53,48 @@ set macros {
   {^u_tile1$}                             850.08 0.00 R0
   {^u_tile2$}                            1700.16 0.00 MY
   {^u_tile3$}                            2550.24 0.00 MY
-  {^u_const_store\.g_bank\[0\]\.u_low\.}   319.52 1421.28 R0
-  {^u_const_store\.g_bank\[1\]\.u_low\.}   992.80 1421.28 R0
-  {^u_const_store\.g_bank\[0\]\.u_high\.} 1781.28 1421.28 R0
-  {^u_const_store\.g_bank\[1\]\.u_high\.} 2454.56 1421.28 R0
-  {^u_vertex_in\.u_buffer_low\.}           159.84 1632.96 R0
-  {^u_vertex_in\.u_buffer_high\.}          916.16 1632.96 R0
-  {^u_drain\.u_buffer_low\.}              1857.92 1632.96 R0
-  {^u_drain\.u_buffer_high\.}             2614.24 1632.96 R0
-  {^u_fetch_a\.u_bank_even\.}                0.00 1844.64 R0
-  {^u_fetch_a\.u_bank_odd\.}               786.88 1844.64 R0
-  {^u_fetch_b\.u_bank_even\.}             1799.20 1844.64 R0
-  {^u_fetch_b\.u_bank_odd\.}              2586.08 1844.64 R0
+  {^u_const_store\.g_bank\[0\]\.u_low\.}   319.52 1572.48 R0
+  {^u_const_store\.g_bank\[1\]\.u_low\.}   992.80 1572.48 R0
+  {^u_const_store\.g_bank\[0\]\.u_high\.} 1781.28 1572.48 R0
+  {^u_const_store\.g_bank\[1\]\.u_high\.} 2454.56 1572.48 R0
+  {^u_vertex_in\.u_buffer_low\.}           159.84 1784.16 R0
+  {^u_vertex_in\.u_buffer_high\.}          916.16 1784.16 R0
+  {^u_drain\.u_buffer_low\.}              1857.92 1784.16 R0
+  {^u_drain\.u_buffer_high\.}             2614.24 1784.16 R0
+  {^u_fetch_a\.u_bank_even\.}                0.00 1995.84 R0
+  {^u_fetch_a\.u_bank_odd\.}               786.88 1995.84 R0
+  {^u_fetch_b\.u_bank_even\.}             1799.20 1995.84 R0
+  {^u_fetch_b\.u_bank_odd\.}              2586.08 1995.84 R0
 }
 
 # Nets through the gaps of the macro rows (name, bottom of the row, x0, x1,
 # nets) and across the busiest cut of the spine (y0, y1, nets), as counted in
 # the floorplan document.
 set route_gaps {
-  row1_west    1421.28    0.00  319.52 148
-  row1_gap1    1421.28  916.00  992.80 148
-  row1_centre  1421.28 1589.28 1781.28 384
-  row1_gap3    1421.28 2377.76 2454.56 148
-  row1_east    1421.28 3051.04 3370.56 148
-  row2_west    1632.96    0.00  159.84 148
-  row2_gap1    1632.96  756.32  916.16 148
-  row2_centre  1632.96 1512.64 1857.92 170
-  row2_gap3    1632.96 2454.40 2614.24 148
-  row2_east    1632.96 3210.72 3370.56 148
-  row3_centre  1844.64 1571.36 1799.20 100
+  row1_west    1572.48    0.00  319.52 148
+  row1_gap1    1572.48  916.00  992.80 148
+  row1_centre  1572.48 1589.28 1781.28 384
+  row1_gap3    1572.48 2377.76 2454.56 148
+  row1_east    1572.48 3051.04 3370.56 148
+  row2_west    1784.16    0.00  159.84 148
+  row2_gap1    1784.16  756.32  916.16 148
+  row2_centre  1784.16 1512.64 1857.92 170
+  row2_gap3    1784.16 2454.40 2614.24 148
+  row2_east    1784.16 3210.72 3370.56 148
+  row3_centre  1995.84 1571.36 1799.20 100
 }
-set route_spine {1239.84 1421.28 409}
+set route_spine {1391.04 1572.48 409}
 
 # Pin groups: edge, range along it in um, ports. The north edge's pins lie
 # over the centre gap of the instruction row, with the clock at its centre.
 set pin_layers_vertical    {Metal2 Metal4}
 set pin_layers_horizontal  {Metal3 Metal5}
 set pin_fixed {
-  clk Metal4 1685.28 1963.42
+  clk Metal4 1685.28 2114.62
 }
 set pin_groups {
-  input    left  1545 1628 {vin_*}
-  output   right 1545 1628 {vout_*}
+  input    left  1696 1779 {vin_*}
+  output   right 1696 1779 {vout_*}
   register top   1576 1675 {reg_* pclk prst_n}
   test     top   1695 1795 {rst_n scan_* test_mode}
 }
@@ -138,15 +138,15 @@ set pdn_macro_grids {
 set place_density     0.55
 set place_timing      1
 set place_routability 1
-set util_exclude      {0 0 3370.56 1239.84}
+set util_exclude      {0 0 3370.56 1391.04}
 set congestion_map    1
 
 # Macro rows and their gaps, in the order in which nets are led through them
 # (bottom, top, gaps as x0 x1 in um). Row 2 is given only the part of its
 # centre gap that lies over row 1's, so that a buffer there serves both rows.
 set cross_rows {
-  row2 {1632.96 1751.74 {0.00 159.84 756.32 916.16 1589.28 1781.28 2454.40 2614.24 3210.72 3370.56}}
-  row1 {1421.28 1540.06 {0.00 319.52 916.00 992.80 1589.28 1781.28 2377.76 2454.56 3051.04 3370.56}}
+  row2 {1784.16 1902.94 {0.00 159.84 756.32 916.16 1589.28 1781.28 2454.40 2614.24 3210.72 3370.56}}
+  row1 {1572.48 1691.26 {0.00 319.52 916.00 992.80 1589.28 1781.28 2377.76 2454.56 3051.04 3370.56}}
 }
 set cross_buffer      sg13g2_buf_4
 
@@ -184,10 +184,22 @@ set route_layer_adjustment {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.0}
 # that the buses come down on Metal4 and leave Metal2 to the cells' pins.
 # Each entry: layer, adjustment, x0 y0 x1 y1 in um.
 set route_region_adjustment {
-  Metal2 0.6 1560.00 1239.84 1810.00 1421.28
+  Metal2 0.6 1560.00 1391.04 1810.00 1572.48
 }
 set route_overflow_limit  0
+
+# Extraction scales for the closing stages and the views: sign-off times the
+# slow corner at maximum RC and the fast one at minimum RC, about 11% either
+# side of the kit's nominal rules.
+set rc_corner_factors     {slow 1.12 fast 0.88}
 set route_repair          1
+
+# Slew and capacitance are repaired at the global route with half of each
+# limit to spare (10% elsewhere): in run R13 the extracted nets from the
+# constant store's capture registers across the spine read up to 1.8 times
+# their global-route capacitance, and the ECO on the routed database
+# repairs no slew.
+set route_limit_margin    50
 set block_diodes          1
 set antenna_diode         sg13g2_antennanp
 set antenna_iterations    5
@@ -215,13 +227,13 @@ set view_sdc_corner       slow
 set slice_columns     {}
 set slice_fill        0.6
 set slice_regions {
-  input       0.00 1540.06 1150.00 1632.96
-  preload  1150.00 1540.06 1512.64 1632.96
-  centre   1512.64 1540.06 1857.92 1632.96
-  output   1857.92 1540.06 3370.56 1632.96
-  fetch_a     0.00 1751.74 1300.00 1844.64
-  port     1300.00 1751.74 2070.56 1844.64
-  fetch_b  2070.56 1751.74 3370.56 1844.64
+  input       0.00 1691.26 1150.00 1784.16
+  preload  1150.00 1691.26 1512.64 1784.16
+  centre   1512.64 1691.26 1857.92 1784.16
+  output   1857.92 1691.26 3370.56 1784.16
+  fetch_a     0.00 1902.94 1300.00 1995.84
+  port     1300.00 1902.94 2070.56 1995.84
+  fetch_b  2070.56 1902.94 3370.56 1995.84
 }
 set slice_rules {
   {^u_fetch_a\.}                                                        fetch_a

@@ -125,3 +125,36 @@ proc report_clock_tree {name} {
   close $file
   puts "clock tree: $buffers buffers, $gates gates, largest fanout $widest"
 }
+
+# -----------------------------------------------------------------------------
+# Extraction by corner
+# -----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, at nominal RC. Sign-off times the
+# slow corner at maximum RC and the fast one at minimum RC, about 11% either
+# side of nominal, so the closing stages scale the nominal extraction by
+# rc_corner_factors (corner and factor on resistance and capacitance) and
+# read one SPEF a corner: PREFIX.spef is nominal, PREFIX_CORNER.spef scaled.
+proc extract_corners {prefix} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $prefix.spef
+  set applied 1.0
+  foreach {corner factor} $::rc_corner_factors {
+    set step [expr {$factor / $applied}]
+    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+    set applied $factor
+    write_spef ${prefix}_$corner.spef
+  }
+}
+
+proc read_corner_spefs {prefix} {
+  foreach corner $::closing_corners {
+    set spef $prefix.spef
+    if {[dict exists $::rc_corner_factors $corner]} {
+      set spef ${prefix}_$corner.spef
+    }
+    read_spef -corner $corner $spef
+  }
+}

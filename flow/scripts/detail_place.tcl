@@ -24,6 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+
+# Every port but the clocks gets a buffer of its own beside its pin, so that
+# the outside sees one known load or driver.
+buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 
 # Cells are legalized first, so that each lies on one side of a macro row.

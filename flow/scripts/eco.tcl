@@ -14,9 +14,7 @@ source flow/scripts/closure.tcl
 if {[info exists ::env(ECO_EXTRACT)]} {
   read_views
   read_db $out_dir/9_route.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/10_eco_before.spef
+  extract_corners $out_dir/10_eco_before
   file delete $design.totCap
   exit
 }
@@ -77,10 +75,7 @@ read_db $out_dir/9_route.odb
 set_dont_use $synth_dont_use
 
 proc read_extracted {} {
-  global closing_corners out_dir
-  foreach corner $closing_corners {
-    read_spef -corner $corner $out_dir/10_eco_before.spef
-  }
+  read_corner_spefs $::out_dir/10_eco_before
 }
 
 # The port budgets need the parasitics, and the SDC's loads count only once

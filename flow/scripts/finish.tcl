@@ -31,20 +31,14 @@ write_verilog $out_dir/final.v
 # -----------------------------------------------------------------------------
 # Extraction and reports
 # -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
+extract_corners $out_dir/final
 file delete $design.totCap
 
 # The budgets are taken again on the extracted tree, and the SPEF is read
 # once more after the SDC so that its loads count.
-foreach corner $closing_corners {
-  read_spef -corner $corner $out_dir/final.spef
-}
+read_corner_spefs $out_dir/final
 read_constraints
-foreach corner $closing_corners {
-  read_spef -corner $corner $out_dir/final.spef
-}
+read_corner_spefs $out_dir/final
 
 report_clock_tree final
 report_closing final extracted

@@ -62,7 +62,11 @@ report_closing grt_route global-route
 # that were repaired.
 if {$route_repair} {
   set held [release_slices]
-  repair_design -slew_margin 10 -cap_margin 10
+  set margin 10
+  if {[info exists route_limit_margin]} {
+    set margin $route_limit_margin
+  }
+  repair_design -slew_margin $margin -cap_margin $margin
   global_route -start_incremental
   detailed_placement
   if {[info exists cross_rows]} {

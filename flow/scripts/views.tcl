@@ -32,6 +32,9 @@ read_views [list $corner]
 read_db $out_dir/$stage.odb
 set timing_view 1
 set spef $out_dir/$stage.spef
+if {[dict exists $rc_corner_factors $corner]} {
+  set spef $out_dir/${stage}_$corner.spef
+}
 if {[file exists $spef]} {
   read_spef $spef
 }
