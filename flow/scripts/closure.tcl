@@ -140,11 +140,9 @@ proc extract_corners {prefix} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $prefix.spef
-  set applied 1.0
+  # adjust_rc scales the extraction as made, not the last adjusted values.
   foreach {corner factor} $::rc_corner_factors {
-    set step [expr {$factor / $applied}]
-    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-    set applied $factor
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef ${prefix}_$corner.spef
   }
 }
