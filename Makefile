@@ -290,6 +290,11 @@ OWN_TOP_V      ?= $(BUILD)/vsp_top/$(OWN_TOP_STAGE).v
 own_spef        = $(if $(filter final,$(2)),$(BUILD)/$(1)/final.spef,$(OWN_DIR)/parasitics/$(1)_$(2).spef)
 OWN_TILE_SPEF  ?= $(call own_spef,vsp_tile,$(OWN_TILE_STAGE))
 OWN_TOP_SPEF   ?= $(call own_spef,vsp_top,$(OWN_TOP_STAGE))
+# Flat timing reads the final extraction scaled for its corner ($$corner in
+# the loop below); earlier stages have one estimate for every corner.
+own_corner_spef = $(if $(filter final,$(2)),$(BUILD)/$(1)/final_$$corner.spef,$(call own_spef,$(1),$(2)))
+OWN_TILE_CORNER_SPEF ?= $(call own_corner_spef,vsp_tile,$(OWN_TILE_STAGE))
+OWN_TOP_CORNER_SPEF  ?= $(call own_corner_spef,vsp_top,$(OWN_TOP_STAGE))
 OWN_MODES      ?= func shift capture
 OWN_CORNERS    ?= slow fast
 STA            ?= sta
@@ -337,7 +342,7 @@ own-flat-sta: own-parasitics
 	    run=$(OWN_DIR)/flat_sta/$${mode}_$$corner; \
 	    rm -f $$run.txt; \
 	    MODE=$$mode CORNER=$$corner TOP_NETLIST=$(OWN_TOP_V) TILE_NETLIST=$(OWN_TILE_V) \
-	      TOP_SPEF=$(OWN_TOP_SPEF) TILE_SPEF=$(OWN_TILE_SPEF) REPORT=$$run.txt \
+	      TOP_SPEF=$(OWN_TOP_CORNER_SPEF) TILE_SPEF=$(OWN_TILE_CORNER_SPEF) REPORT=$$run.txt \
 	      $(OWN_STA) scripts/flat_sta.tcl >$$run.log 2>&1 || status=1; \
 	    grep -s "^summary" $$run.txt >>$(OWN_DIR)/flat_sta.txt || \
 	      { echo "summary  $$mode $$corner: no report ($$run.log)" >>$(OWN_DIR)/flat_sta.txt; status=1; }; \
