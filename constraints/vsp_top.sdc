@@ -27,9 +27,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # -----------------------------------------------------------------------------
 
 # Test mode and scan enable are held for the whole of each test mode. In func
-# both stay free, so that shift paths are timed and repaired for hold at the
-# functional clocks.
-if {$mode eq "shift"} {
+# scan enable stays free, so that shift paths are timed and repaired for hold
+# at the functional clocks. Test mode only selects the resets' bypass of
+# their synchronizers and is high in shift and capture alone (Bayou-VSP
+# specification, sections 6.2 and 6.4), so func holds it at 0: the raw
+# resets then reach only their synchronizers.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "capture"} {
@@ -111,9 +116,9 @@ set_input_delay  {*}$peripheral_outside -min 0.0 -add_delay [get_ports {scan_en 
 # The resets assert without a clock and are released through synchronizers, so
 # their delay is counted from the pin alone. A bound of one core period keeps
 # the assertion within a cycle at every flip-flop, and in test mode, where the
-# synchronizers are bypassed, it also bounds the release. Hold does not apply
+# synchronizers are bypassed, it bounds the release by one test clock period. Hold does not apply
 # to an input that is asynchronous to both clocks.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$peripheral_outside 0.0 [get_ports prst_n]
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n prst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n prst_n}]
 set_false_path -hold -from [get_ports {rst_n prst_n}]

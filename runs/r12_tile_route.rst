@@ -89,6 +89,10 @@ ends; the detailed-route stage can then take it up with ``ROUTE_RESUME=1``
 (the flow of commit cc2c953), going to the ECO without antenna rounds if
 markers are left.
 
+The work session ended during iteration 23, which stopped the route with
+903 markers after iteration 22 and no first-pass database written. R12
+was not taken up again: run R14 changed the outline instead.
+
 Not run in R12: the tile's ECO, fill, final database, GDS and views from a
 routed database, and every sign-off check that reads them. The top of run
 R13 was built on this run's global-route views.

@@ -44,9 +44,9 @@ R11   ``vsp_top``, cf6e4d9           global     -0.535    -12.318   -0.066     0
                                      route
 R12   ``vsp_tile``, 6b49c8b          global     -0.004    -0.008    0.050      0                  --      --
                                      route
-R12   ``vsp_tile``, 6b49c8b          detailed   --        --        --         --                 1,011   --
+R12   ``vsp_tile``, 6b49c8b          detailed   --        --        --         --                 903     --
                                      route,
-                                     running
+                                     stopped
 R13a  ``vsp_top``, spine blockage    global     -2.192    -74.456   0.013      0                  --      --
                                      route
 R13   ``vsp_top``, 2c5d74c           global     -0.256    -2.027    -0.086     0                  --      --
@@ -55,6 +55,10 @@ R13   ``vsp_top``, 2c5d74c           detailed   -0.845    -38.114   0.013      -
                                      route
 R13   ``vsp_top``, 68ae7c7           ECO and    0.006     0.000     0.051      --                 0       --
                                      final
+R14a  ``vsp_tile``, taller, 0.5 and  global     -1.409    -277.556  0.035      0                  --      --
+      0.15 on Metal2 and Metal3      route
+R14   ``vsp_tile``, 1018e82          global     -0.126    -0.744    0.051      0                  --      --
+                                     route
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -78,4 +82,5 @@ R10  ``r10_tile_padding.rst``
 R11  ``r11_top_tile_views.rst``
 R12  ``r12_tile_route.rst``
 R13  ``r13_top_route.rst``
+R14  ``r14_taller_tile.rst``
 ===  ============================================

@@ -42,6 +42,42 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched and their flip-flops swapped after synthesis, in the flow's scan stage"
 
+# Clock-domain crossings and asynchronous inputs (Bayou-VSP specification,
+# sections 6.2 and 6.3). Func holds test_mode at 0; capture bypasses the
+# reset synchronizers, and shift only shifts the chains.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_core.core_ack_reg", "u_reg_front.request_reg"]
+reason = "request and acknowledge levels of the register port's handshake, each through a vsp_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "prst_n"]
+modes  = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.u_sync.sync_out_reg", "u_front_reset.u_sync.sync_out_reg"]
+reason = "each side's reset state reaches the other side through a vsp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_front.access_addr[*]_reg", "u_reg_front.access_wdata[*]_reg", "u_reg_front.access_write_reg"]
+reason = "address, data and direction are held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.core_rdata[*]_reg"]
+to     = ["u_reg_front.reg_rdata[*]_reg"]
+reason = "read data is held while the acknowledge crosses back"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "prst_n"]
+modes  = ["capture"]
+reason = "test mode drives every reset straight from its pin, which the tester holds steady through capture"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vsp_top.sdc"]
