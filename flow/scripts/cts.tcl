@@ -36,6 +36,62 @@ if {[info exists cts_late_macros]} {
   attach_macro_clocks $late_clocks $cts_cluster_size
 }
 
+# Liberty's fanout limit of 8 binds the tree too, but the tree builder gave
+# some branch buffers 16 loads (run R14 at the top: the drain's write clock
+# and the vertex input's beat clock). The loads of each such buffer are
+# split by x into groups of at most cts_cluster_size, each group behind a
+# copy of the buffer placed at its centre.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf} [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set master [$inst getMaster]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x 0
+      set y 0
+      foreach item $group {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+      }
+      set name clkbuf_split_[incr count]
+      set split [odb::dbInst_create $block $master $name]
+      $split setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $split setPlacementStatus PLACED
+      [$split findITerm A] connect $net
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$split findITerm X] connect $branch
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+  }
+  puts "clock tree: $count buffers added below branches wider than $limit"
+}
+split_wide_clock_nets $cts_cluster_size
+
 # The port budgets now follow the mean arrival of the tree.
 estimate_parasitics -placement
 set ::clock_tree_built 1
