@@ -192,7 +192,17 @@ set route_overflow_limit  0
 # slow corner at maximum RC and the fast one at minimum RC, about 11% either
 # side of the kit's nominal rules.
 set rc_corner_factors     {slow 1.12 fast 0.88}
-set route_repair          1
+# Two repair rounds, as in the tile: in run R14 the incremental global route
+# after the first round's 683 buffers detoured a net of two pins 145 um
+# apart in the spine to 0.5 pF (-1.964 ns), and the second round repairs
+# what the first round's reroute broke.
+set route_repair          2
+
+# Each round repairs slew and capacitance again before timing: the
+# incremental routes of R14's rounds left 40 slew and 6 capacitance misses
+# on nets that they detoured, which the ECO on the routed database does not
+# repair.
+set route_round_design    1
 
 # Slew and capacitance are repaired at the global route with half of each
 # limit to spare (10% elsewhere): in run R13 the extracted nets from the

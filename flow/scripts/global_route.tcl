@@ -84,6 +84,9 @@ if {$route_repair} {
   }
   for {set round 1} {$round <= $route_repair} {incr round} {
     estimate_parasitics -global_routing
+    if {[info exists route_round_design] && $route_round_design} {
+      repair_design -slew_margin $margin -cap_margin $margin
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $repair_hold_margin
     global_route -start_incremental
