@@ -118,7 +118,12 @@ set antenna_diode         sg13g2_antennanp
 set antenna_iterations    5
 set antenna_ratio_margin  30
 set route_antenna_rounds  3
-set route_end_iteration   30
+# In the taller outline the detailed route fell from 35,457 markers to 2,898
+# in seven iterations and then by 7% an iteration at 15 minutes each
+# (2,475 after the ninth, run R14), so the stage ends after eight and leaves
+# its database, with the markers reported, for the ECO and the GDS.
+# ROUTE_RESUME=1 takes that database up again.
+set route_end_iteration   8
 
 # -----------------------------------------------------------------------------
 # Finishing

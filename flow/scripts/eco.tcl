@@ -231,7 +231,7 @@ if {[file exists $reports/congestion_eco.rpt]} {
 # Detailed route
 # -----------------------------------------------------------------------------
 # A routed database that kept markers would have the router spend every
-# iteration on them again: the new nets then get a few iterations only, and
+# iteration on them again: the new nets then get two iterations only, and
 # no antenna round.
 set route_markers 0
 if {[file exists $reports/route_drc.rpt]} {
@@ -239,7 +239,7 @@ if {[file exists $reports/route_drc.rpt]} {
   set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-set end_iteration [expr {$route_markers ? 5 : $route_end_iteration}]
+set end_iteration [expr {$route_markers ? 2 : $route_end_iteration}]
 set rounds [expr {$route_markers ? 0 : $route_antenna_rounds}]
 set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
   -droute_end_iter $end_iteration]
