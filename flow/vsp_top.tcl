@@ -171,6 +171,11 @@ set port_tree_buffer      sg13g2_buf_4
 set repair_setup_margin   0.0
 set repair_hold_margin    0.05
 
+# A clock pin farther than this (um) from the driver of its tree net gets a
+# buffer of its own in the ECO: the tree builder left one register 810 um
+# from its branch buffer (run R14), while leaf nets reach about 340 um.
+set eco_clock_sink_distance 450
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

@@ -100,6 +100,68 @@ foreach {layer adjustment x0 y0 x1 y1} $route_region_adjustment {
 }
 report_closing eco_before extracted
 
+# A register that the tree builder hung on a branch net far from the net's
+# driver gets its clock over a long wire: at the top of run R14,
+# u_vertex_in.beat_valid_reg sat 810 um from its branch buffer and read a
+# clock slew of 322 ps at typical (the limit is 150). Each register whose
+# clock pin lies farther than eco_clock_sink_distance (um) from its net's
+# driver gets a buffer of its own beside it. Clock gates and macros are
+# left alone, since a buffer ahead of them would delay a whole branch.
+# With insert 0 the registers are only counted.
+proc buffer_far_clock_sinks {distance master {insert 1}} {
+  set block [ord::get_db_block]
+  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]} {
+        continue
+      }
+      set kind [$inst getMaster]
+      if {![$kind isSequential] || [$kind isBlock] || [string match *lgcp* [$kind getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $x0) + abs($y - $y0) <= $limit} {
+        continue
+      }
+      incr count
+      if {!$insert} {
+        continue
+      }
+      set name clkbuf_far_$count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$buffer findITerm X] connect $branch
+      $iterm disconnect
+      $iterm connect $branch
+      puts "eco: $name beside [$inst getName], [expr {(abs($x - $x0) + abs($y - $y0)) / [$block getDbUnitsPerMicron]}] um from [[$driver getInst] getName]"
+    }
+  }
+  return $count
+}
 set failing 0
 foreach corner $closing_corners {
   set scene [sta::find_scene $corner]
@@ -108,6 +170,9 @@ foreach corner $closing_corners {
       incr failing
     }
   }
+}
+if {[info exists eco_clock_sink_distance]} {
+  incr failing [buffer_far_clock_sinks $eco_clock_sink_distance "" 0]
 }
 if {!$failing} {
   puts "eco: nothing to repair"
@@ -148,6 +213,12 @@ if {![info exists eco_setup_margin]} {
 set block [ord::get_db_block]
 set before [snapshot]
 set held [release_slices]
+
+if {[info exists eco_clock_sink_distance]} {
+  buffer_far_clock_sinks $eco_clock_sink_distance [lindex $cts_buffers 0]
+  estimate_parasitics -placement
+  read_extracted
+}
 
 # The repair changes as few nets as it can: setup by sizing and pin swaps
 # only, hold by delay buffers. On the top's routed database (run R13) the
