@@ -587,6 +587,14 @@ early tree, until the mean arrival at the top's registers equals the mean of
 the tiles' pins plus their insertion delay at the slow corner. Every tile's
 registers must then lie within 300 ps of the top's mean at both corners.
 
+Liberty's fanout limit of 8 binds the tree as well. The tree builder gave
+three of the top's branch buffers 16 loads each (run R14), so the loads of
+any tree buffer with more than eight are split by position behind copies of
+that buffer. The ECO stage gives a buffer of its own to each register whose
+clock pin lies more than 450 um from the driver of its tree net: one
+register hung 810 um from its branch buffer and read 322 ps of clock slew at
+typical, against 150 ps.
+
 3.10 Routing
 ------------
 
@@ -616,8 +624,18 @@ Metal5      Horizontal  0.10                     0.00
 
 The tile's abstract carries no antenna values, so an ``sg13g2_antennanp``
 diode is placed beside each tile input and beside each gate that a tile
-drives before the global route, 1,587 in all. Antennas are then repaired as
+drives before the global route, 1,593 in all. Antennas are then repaired as
 in the tile (section 2.7), and only the plain fill cells fill the rows.
+
+The global route repairs in two rounds, as the tile does, and each round
+repairs slew and capacitance (with half of each limit to spare) before
+setup and hold. With one round, the incremental route after its 683
+buffers detoured a two-pin net under row 1's centre gap to 0.5 pF
+(-1.964 ns); with two rounds that only repaired timing, the reroutes left
+40 slew and 6 capacitance misses (run R14). The margin of one half comes
+from run R13, where the extracted nets from the constant store's capture
+registers across the spine read up to 1.8 times their global-route
+capacitance.
 
 4. Scan
 =======

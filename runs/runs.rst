@@ -59,6 +59,14 @@ R14a  ``vsp_tile``, taller, 0.5 and  global     -1.409    -277.556  0.035      0
       0.15 on Metal2 and Metal3      route
 R14   ``vsp_tile``, 1018e82          global     -0.126    -0.744    0.051      0                  --      --
                                      route
+R14a  ``vsp_top``, one repair round  global     -1.964    -9.580    -0.163     0                  --      --
+                                     route
+R14b  ``vsp_top``, two rounds        global     -0.003    -0.003    -0.116     0                  --      --
+                                     route
+R14   ``vsp_top``, ed0b736           global     0.002     0.000     -0.147     0                  --      --
+                                     route
+R14   ``vsp_top``, ed0b736           detailed   --        --        --         --                 0       --
+                                     route
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records

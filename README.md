@@ -74,8 +74,8 @@ estimates.
 
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
-| `vsp_tile` | 820.32 | 1,239.84 | 57.8% at the start, 67.2% at global route (R12) |
-| `vsp_top` | 3,370.56 | 1,963.42 | 47.9% placed, 50.1% at global route (R13), counted outside the tile row |
+| `vsp_tile` | 820.32 | 1,391.04 | 55.5% placed, 60.6% at global route (R14); 67.2% at global route in the first outline of 1,239.84 um (R12) |
+| `vsp_top` | 3,370.56 | 2,114.62 | 47.9% placed, 50.8% at global route (R14), counted outside the tile row |
 
 ## Status
 
