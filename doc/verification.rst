@@ -892,3 +892,32 @@ estimate at 10% input activity on its global-routed database.
    VSS  tile's own drop            9.15 mV   0.76 %
    VSS  at the tile's cells       18.15 mV   1.51 %  limit 3.0 %
    verdict: PASS
+
+9.8 Results on the final databases of run R14
+---------------------------------------------
+
+The checks were started on the final databases of both levels of run R14
+(the tile routed with 4,095 router markers left, the top routed clean),
+with the extraction scaled for each corner:
+
+   ``make own-checks OWN_THREADS=2``
+
+When this pass was landed, flat timing had given the func mode at both
+corners, as listed below in ns; the other modes, the supply drop, the scan
+shift and the floorplan check had not finished, and their results are not
+claimed here.
+
+=======  ======  =========  =========  ========  ========  ===========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Largest skew
+=======  ======  =========  =========  ========  ========  ===========
+func     slow    -0.717     -97.821    0.185     0.000     1.112
+func     fast    1.343      0.000      0.015     0.000     0.608
+=======  ======  =========  =========  ========  ========  ===========
+
+Both fail on skew, and the slow corner on setup too. The largest skew lies
+between ``u_fetch_b.fetch_data[17]_reg`` and
+``u_tile2/fetch_data_q[17]_reg``: the fetch banks' capture registers are
+clocked through clock gates that the top's tree builder hung 690 to
+770 um from the drivers of their tree nets. The tile's figures come from
+its extraction with its router markers in place, so the shorted nets'
+parasitics are not those of a clean route.

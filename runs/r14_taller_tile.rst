@@ -93,6 +93,29 @@ the tile's one horizontal layer, and the port buffers added a hot spot at
 the north edge. The next remedy lies in those two places: the slice
 columns' widths and order around ``s``, and a wider hub pin group.
 
+The ECO stage (``make tile-eco ROUTE_THREADS=14``, flow of commit
+5efe4f7) read the lines below on the extraction scaled for each corner,
+changed 221 cells by sizing and pin swaps and rerouted 642 nets in two
+iterations of the detailed router, which left 4,095 markers. The final
+stage then read the second set of lines.
+
+::
+
+   eco_before, extracted parasitics
+   slow     setup      -0.625    -65.306
+   fast     hold        0.027      0.000
+   final, extracted parasitics
+   slow     setup      -0.496     -9.404
+   slow     hold        0.192      0.000
+   fast     hold        0.049      0.000
+   failing endpoints: setup 71, hold 0
+   limit violations: slew 0, capacitance 4, fanout 14
+
+The tile's GDS was streamed from the final database and its views
+written from it, one corner a session (``make tile-gds``, ``make
+tile-views TILE_VIEW_STAGE=final``). Its registers are clocked 2.533 ns
+after the pin on average at the slow corner (2.312 to 2.777 ns).
+
 2. Top
 ======
 
@@ -134,4 +157,84 @@ The detailed route (``make top-route ROUTE_THREADS=5``) read 17,320,
 and after two antenna rounds no antenna violation was left (45 minutes in
 all).
 
-TOP_ECO
+The ECO stage ran on the tile's final views (``make top-eco
+ROUTE_THREADS=11 TILE_VIEW_STAGE=final``, flow of commit 5efe4f7). It gave
+two registers a clock buffer of their own, ``u_vertex_in.beat_valid_reg``
+(839 um from its branch buffer) and ``u_fetch_b.request_epoch[4]_reg``
+(593 um), changed 105 cells and rerouted 257 nets with no marker left and
+no antenna miss after one round. The extraction read the first set of
+lines below, and the final stage the second.
+
+::
+
+   eco_before, extracted parasitics
+   slow     setup      -1.279    -97.265
+   fast     hold       -0.004     -0.007
+   final, extracted parasitics
+   slow     setup      -0.717    -38.135
+   slow     hold        0.185      0.000
+   fast     hold        0.045      0.000
+   failing endpoints: setup 116, hold 0
+   limit violations: slew 46, capacitance 25, fanout 7
+
+The setup misses lie in the constant arbiter and on the constant store's
+capture registers, whose nets read up to four times their global-route
+capacitance once extracted (``u_const_store.g_bank[1].captured_data[62]``:
+0.213 pF at the global route, 0.497 pF extracted at maximum RC). The
+global route's estimate therefore misjudges the spine's nets, and the ECO,
+which only sizes, cannot recover them. An earlier trial of the ECO and
+finishing stages on the tile's clock-tree views read -0.323 ns; the final
+views' later clock at the tiles and their routed input loads account for
+the difference.
+
+The top's GDS takes in the tile's GDS, and the top's views were written
+from its final database (``make top-gds``, ``make top-views``).
+
+3. Sign-off
+===========
+
+``signoff run --record`` was started on both levels' final databases
+(``--out build/signoff-tile-r14`` and ``build/signoff-top-r14``, ``-j 3``
+and ``-j 4``, configuration of commit 7c8baf5). The items below had
+finished when this pass was landed; the rest of both runs (among them DRC
+at both levels, LVS and drop at the top, and the RTL, mutant and coverage
+checks) had not.
+
+Tile: lock, design, size, structure, macros, equiv, grid, placement,
+crossings, parasitics and corners passed. Antenna failed on 49 nets (no
+antenna round after a route that kept markers), electrical on 4 pins'
+capacitance (worst 328.5 fF), slack on setup at the slow corner
+(-0.493 ns, 69 endpoints; hold met), and LVS on 260 shorts, all from the
+router's markers.
+
+Top: lock, size, design, structure, equiv, antenna, crossings (with the
+register port's crossings listed), placement, grid, bench, coverage,
+parasitics, routing, corners, clocks, gatesim, power, sdc, constrained and
+exceptions passed. Slack failed on setup (-0.761 ns func slow, 118
+endpoints; -0.010 ns in shift and capture on the register port
+crossing) and hold (-0.006 ns fast on two tile inputs), electrical on slew
+(45 pins) and capacitance (25 pins, worst 840 fF), and macros because the
+top was placed and routed on the tile's clock-tree abstract, whose
+obstructions end 0.6 um inside those of the routed tile's.
+
+4. Own checks
+=============
+
+``make own-checks`` on both final databases had given the flat timing of
+func at both corners when this pass was landed: setup -0.717 ns at slow
+(hold +0.185 ns), hold +0.015 ns at fast, and a largest register skew of
+1.112 ns across the levels at slow (0.608 ns at fast), between
+``u_fetch_b.fetch_data[17]_reg`` and ``u_tile2/fetch_data_q[17]_reg``,
+against 0.300 ns. The fetch banks' capture registers sit behind clock gates
+that the tree builder hung 690 to 770 um from their drivers.
+
+5. Not run and next steps
+=========================
+
+Not finished at the landing: the rest of both sign-off runs and of the own
+checks. Next steps, from what R14 showed: route the tile's column boundary
+around ``s`` and the hub's pin edge with fewer pins per square (slice
+widths and order, a wider hub pin group), give the tile antenna rounds once
+its route is clean, route the top again on the final tile abstract, and
+bring the spine's global-route estimate closer to its extraction, or repair
+with buffers after the route.

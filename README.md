@@ -10,13 +10,14 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top placement, run R13](runs/images/vsp_top_place.png)
+![Top GDS, run R14](runs/images/vsp_top_final.png)
 
-The design is **not signed off**. The top is routed with no router marker,
-repaired on its extracted parasitics and finished (fill, final database,
-SPEF) on the tile's global-route views (run R13). The tile's detailed route
-had not finished when this pass was landed (run R12), so neither level has
-a GDS yet, and the tile has no routed database or hand-off view from one.
+The design is **not signed off**. Both levels now go through the whole
+flow to GDS (run R14), dirty: the tile's detailed route ends after eight
+iterations with 2,475 router markers (4,095 after its ECO), which the
+tile's DRC and LVS show as shorts, and both levels miss setup at the slow
+corner. The tile is 40 rows taller than before (820.32 x 1,391.04 um), and
+every row of the top above the tiles moved north with it.
 
 ## RTL freeze
 
@@ -31,44 +32,47 @@ failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. Run R12 (tile) was made with the flow of commit
-6b49c8b, and run R13 (top) with that of commit 2c5d74c up to the detailed
-route and of commit 68ae7c7 for the ECO and finishing stages. The top's
-sign-off figures come from `signoff run signoff/vsp_top.toml --record` on
-the database of run R13 with the configuration of commit fa8d9c1, and the
-bench, coverage and mutant figures from the same run and the tile's. CI
-(`bash .ci/run`) passed on a clean clone of commit 5e91245 with an empty
-HOME in 9 minutes; later commits change only text.
+table is `runs/runs.rst`. Run R14 was made with the flow of commit
+1018e82 for the tile up to its global route, 79064fc for its detailed
+route and 5efe4f7 for its ECO, finishing stage and GDS, and with that of
+commit ed0b736 for the top up to its detailed route and 5efe4f7 for its
+ECO and finishing stages, on the tile's final views. The sign-off figures come from
+`signoff run --record` of both levels on those databases (configuration
+of commit 7c8baf5), which had not finished when this pass was landed: the
+figures below are those of the checks that had. The mutant figures come
+from the sign-off runs of the previous pass (run R13, same RTL and
+benches). CI (`bash .ci/run`) passed on a clean clone of commit 75d0d2a
+with an empty HOME in about 15 minutes, beside the sign-off runs; later
+commits change only text and the pending list.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
 | Line and branch coverage | 90% each | 100% and 100% at both levels | `--only coverage` |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off run |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | sign-off run |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.004 ns (TNS -0.008) after the antenna diodes, hold +0.050 ns | R12 |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.256 ns (TNS -2.03) after the antenna diodes, hold -0.086 ns | R13, open |
-| Global route overflow | none | 0 at both levels | R12, R13 |
-| Tile detailed route | no marker | 1,011 markers after iteration 21 of 30, still running at the landing; the markers crowd squares of high pin density | R12, open |
-| Top detailed route | no marker | 0 markers, 1 antenna miss after three rounds | R13 |
-| Top setup and hold, extracted, flow's own timing | no negative slack | +0.006 ns setup slow, +0.051 ns hold fast, after the ECO | R13 |
-| Top slack by sign-off, every mode, both corners | no negative slack | setup -0.384 ns, recovery -0.303 ns, hold -0.003 ns | R13, sign-off, open |
-| Top and tile registers clocked together | within 300 ps | tile means within 216 ps of the top's (clock tree); flat timing 546 ps worst pair (tile estimated) | R13, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | not measured by sign-off (its power check cannot read the top's SPEF); own estimate at 10% activity: tile's own 1.37% VDD (over its 1.0%), top's own 0.77% VDD and 0.75% VSS (2.72% VSS in R11, before the row cut), 2.14% at the tile's cells | own script on R12 and R13, estimate, open |
-| DRC, LVS | clean | not measured: no GDS | open |
-| Antennas | clean | top: 1 net (ratio 227 against 200) | R13, open |
-| Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 44,781 at global route | R3, R12 |
-| Top's own size | about 11,000 cells (estimate) | 15,542 cells at global route | R13 |
-| Utilization, tile | 58% start | 57.8% start, 61.5% placed, 67.2% at global route | R3, R12 |
-| Utilization, top | 52% start | 47.9% placed, 50.1% at global route | R13 |
-| Channels between tiles | at most 30 um | 29.76 um | R13 |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R13 sign-off run |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R13 sign-off run |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.126 ns (TNS -0.744) after the antenna diodes, hold +0.051 ns | R14, open |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns after the antenna diodes, hold -0.147 ns fast (3 SRAM data pins, left to the ECO) | R14 |
+| Global route overflow | none | 0 at both levels | R14 |
+| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins | R14, open |
+| Top detailed route | no marker | 0 markers, no antenna miss after two rounds | R14 |
+| Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met | R14, open |
+| Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
+| Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) | R14, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | not yet judged on R14 (sign-off and own runs unfinished at the landing); R12/R13 own estimate: tile's own 1.37% VDD over its 1.0% | R12, R13, open |
+| DRC, LVS | clean | tile LVS: 260 shorts from the route markers; DRC and the top's LVS not finished at the landing | R14, open |
+| Antennas | clean | tile: 49 nets (no antenna round after a route with markers); top: none | R14, open |
+| Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 45,606 at global route | R3, R14 |
+| Top's own size | about 11,000 cells (estimate) | 16,750 cells at global route | R14 |
+| Utilization, tile | 58% start | 55.5% placed, 60.6% at global route (taller outline) | R14 |
+| Utilization, top | 52% start | 47.9% placed, 50.8% at global route | R14 |
+| Channels between tiles | at most 30 um | 29.76 um | R14 |
 
-The top's timing rests on the tile's views written from its global-routed
-database (run R12), since the tile has no routed database yet. The flat
-timing figures of the own scripts rest on the tile's global-route estimate
-as well (`doc/verification.rst`, section 9), so they are marked as
-estimates.
+The flow times the slow corner on the extraction scaled by 1.12 and the
+fast one by 0.88, as sign-off times them at maximum and minimum RC; the
+tile's flow figure (-0.496 ns) and sign-off's (-0.493 ns) agree within
+3 ps.
 
 ## Die outline
 
@@ -85,19 +89,21 @@ Closed:
 - RTL of every unit at full size, frozen.
 - Reference model and self-checking testbench, 12 runs, all passing, with
   100% line and branch coverage at both levels.
-- Synthesis, scan replacement and stitching, power grid, placement, clock
-  trees and global routes of both levels without overflow. The top's tree
-  accounts for the tiles' insertion delay (runs R11, R13).
-- The top's detailed route with no marker, its ECO on extracted parasitics
-  and its final database (run R13). The top's whole sign-off run on it
-  reads SIGNOFF OPEN with 18 checks passed, among them placement, macros,
-  grid, routing, corners, gate-level simulation, equivalence with the
-  synthesised netlist and with the RTL, sdc, constrained and exceptions.
-  The structure check passes as well once the 43 outputs that are constant
-  by design are listed with their reasons (`--only structure`, after that
-  run).
-  The tile's whole run reads SIGNOFF OPEN with 7 passed, every check of a
-  final database waiting on its route.
+- Both levels through the whole flow to GDS and hand-off views (run R14):
+  synthesis, scan, power grid, placement with a buffer on every port,
+  clock trees (the top's accounts for the tiles' insertion delay and splits
+  any tree buffer with more than eight loads), global routes without
+  overflow, detailed routes, ECO on extraction scaled to sign-off's RC
+  corners, fill, GDS, and the views (the tile's abstract and Liberty one
+  corner a session; the top's GDS, abstract, Liberty, netlist, SPEF and
+  SDC).
+- The top's detailed route: no marker and no antenna miss.
+- Sign-off checks passed on R14 so far: at both levels lock, design, size,
+  structure, equiv, placement, grid, crossings, parasitics and corners; at
+  the top also antenna, routing, bench, coverage, clocks, gatesim, power,
+  sdc, constrained and exceptions; at the tile macros. The register port's
+  clock-domain crossings are listed with their schemes, and func holds
+  `test_mode` at 0.
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
@@ -105,30 +111,25 @@ Closed:
   `make xprop-cases`).
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The tile's detailed route (run R12) was still running at the landing,
-  at 1,011 markers after iteration 21 of 30. Its markers crowd a few squares
-  of the datapath columns with 1.7 times the tile's pin density, on the only
-  horizontal routing layer the tile has (Metal3); the padding of the AOI and
-  OAI cells slowed the route down against R8. A lower pin density in those
-  squares, or a larger tile outline, is the next step. Until then the tile
-  has no routed database, GDS or routed views, and the top has no GDS, so
-  DRC, LVS and the levels check cannot run at either level.
-- The top's sign-off misses (run R13): setup -0.384 ns on tile input paths
-  timed with the tile's global-route views, recovery -0.303 ns from
-  `rst_n`, hold -0.003 ns; slew on 118 pins and capacitance on 104 at the
-  slow corner; one clock gate driving 16 sinks; clock-pin slew 185 ps at
-  typical on one clock pin; one antenna net; the clock-domain crossings
-  not yet listed with their schemes; four nets without parasitics
-  and a SPEF that the power check cannot read, both from the bracketed names
-  of the scan stage's port buffers (the scan stage now names them without
-  brackets, which no run has used yet).
-- The ECO stage repairs setup by sizing and pin swaps and hold by delay
-  buffers only: buffering on the routed database stopped on stale guides,
-  and the nets that `repair_design` buffered were routed again with long
-  detours (run R13). Slew and capacitance misses after the route are left.
-- Flat timing on the top's final database with the tile's global-route
-  estimate misses setup by 0.824 ns and the 300 ps register skew across the
-  tiles by 246 ps.
+- The tile's detailed route ends after eight iterations with 2,475 markers
+  (4,095 after its ECO), so its DRC and LVS fail (260 shorts) and it got no
+  antenna round (49 antenna nets). The taller outline (60.6% at global
+  route) did not clear the square on the boundary of columns s and z,
+  which held most markers in every run, and the new port buffers made a
+  second one beside the hub's pins. Next: narrower crowding there (slice
+  widths and order around s, a wider hub pin group), then antenna rounds.
+- Setup at the slow corner: tile -0.493 ns, top -0.761 ns (sign-off). The
+  top's spine nets read up to four times their global-route capacitance
+  once extracted, which also leaves 45 slew and 25 capacitance misses; the
+  ECO repairs setup by sizing only. Top hold -0.006 ns on two tile inputs.
+- The top was routed on the tile's clock-tree abstract, and the macros
+  check wants the final abstract's slightly wider obstructions: the top
+  must be routed again on it.
+- Flat timing: register skew across the levels 1.112 ns (fetch capture
+  registers behind clock gates far from their tree nets).
+- Static drop, DRC at both levels, the top's LVS, the RTL, mutant and
+  coverage checks of this pass, and the rest of the own checks had not
+  finished when this pass was landed.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
