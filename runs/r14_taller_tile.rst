@@ -220,13 +220,26 @@ obstructions end 0.6 um inside those of the routed tile's.
 4. Own checks
 =============
 
-``make own-checks`` on both final databases had given the flat timing of
-func at both corners when this pass was landed: setup -0.717 ns at slow
-(hold +0.185 ns), hold +0.015 ns at fast, and a largest register skew of
-1.112 ns across the levels at slow (0.608 ns at fast), between
-``u_fetch_b.fetch_data[17]_reg`` and ``u_tile2/fetch_data_q[17]_reg``,
-against 0.300 ns. The fetch banks' capture registers sit behind clock gates
-that the tree builder hung 690 to 770 um from their drivers.
+``make own-checks`` on both final databases gave the flat timing below
+(setup and hold WNS and the largest register skew across the levels, in
+ns); the supply drop, scan shift and floorplan check had not finished when
+this pass was landed.
+
+::
+
+   func     slow  setup -0.717  hold 0.185  skew 1.112
+   func     fast  setup  1.343  hold 0.015  skew 0.608
+   shift    slow  setup -0.016  hold 0.185  skew 1.112
+   capture  slow  setup -0.016  hold 0.185  skew 1.112
+
+The largest skew lies between ``u_fetch_b.fetch_data[17]_reg`` and
+``u_tile2/fetch_data_q[17]_reg``, against 0.300 ns: the fetch banks'
+capture registers sit behind clock gates that the tree builder hung 690 to
+770 um from their drivers.
+
+The tile's routing check failed as well, on the router's markers (1,896
+Metal2, 903 Metal3 and 255 Metal4 shorts, 790 spacing violations), and its
+clocks, sdc, constrained and exceptions checks passed.
 
 5. Not run and next steps
 =========================
