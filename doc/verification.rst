@@ -902,9 +902,9 @@ with the extraction scaled for each corner:
 
    ``make own-checks OWN_THREADS=2``
 
-Flat timing gave the lines below, in ns. The supply drop, the scan shift
-and the floorplan check had not finished when this pass was landed, and
-their results are not claimed here.
+Flat timing gave the lines below, in ns. The scan shift and the floorplan
+check had not finished when this pass was landed, and their results are
+not claimed here.
 
 =======  ======  =========  =========  ========  ========  ===========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Largest skew
@@ -924,3 +924,21 @@ clocked through clock gates that the top's tree builder hung 690 to
 770 um from the drivers of their tree nets. The tile's figures come from
 its extraction with its router markers in place, so the shorted nets'
 parasitics are not those of a clean route.
+
+The supply drop gave the lines below (10% input activity, the tile's
+report taken into the top's). Every figure meets its limit; the tile's own
+VDD drop fell from 1.37% on R12's global-routed database to 0.68% in the
+taller outline. The tile's figures come from a layout that still holds its
+router markers.
+
+::
+
+   power                        4.6200e-02 W
+   each tile, from its report   1.1800e-01 W
+   VDD  own drop                   9.27 mV   0.77 %  (287325 nodes)
+   VDD  tile's own drop            8.17 mV   0.68 %
+   VDD  at the tile's cells       17.44 mV   1.45 %  limit 3.0 %
+   VSS  own drop                   7.70 mV   0.64 %  (287313 nodes)
+   VSS  tile's own drop            4.48 mV   0.37 %
+   VSS  at the tile's cells       12.18 mV   1.01 %  limit 3.0 %
+   verdict: PASS

@@ -60,7 +60,7 @@ commits change only text and the pending list.
 | Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met | R14, open |
 | Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
 | Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) | R14, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | not yet judged on R14 (sign-off and own runs unfinished at the landing); R12/R13 own estimate: tile's own 1.37% VDD over its 1.0% | R12, R13, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.68% VDD, 0.37% VSS; top's own 0.77% VDD, 0.64% VSS; 1.45% at the tile's cells; sign-off's drop check not finished at the landing | own script on R14, estimate |
 | DRC, LVS | clean | tile LVS: 260 shorts from the route markers; DRC and the top's LVS not finished at the landing | R14, open |
 | Antennas | clean | tile: 49 nets (no antenna round after a route with markers); top: none | R14, open |
 | Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 45,606 at global route | R3, R14 |
@@ -127,9 +127,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   must be routed again on it.
 - Flat timing: register skew across the levels 1.112 ns (fetch capture
   registers behind clock gates far from their tree nets).
-- Static drop, DRC at both levels, the top's LVS, the RTL, mutant and
-  coverage checks of this pass, and the rest of the own checks had not
-  finished when this pass was landed.
+- Sign-off's drop check, DRC at both levels, the top's LVS, the RTL
+  checks, and the own scan shift and floorplan checks had not finished
+  when this pass was landed. The own drop estimate meets every limit.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
