@@ -41,9 +41,9 @@ ECO and finishing stages, on the tile's final views. The sign-off figures come f
 of commit 7c8baf5), which had not finished when this pass was landed: the
 figures below are those of the checks that had. The mutant figures come
 from the sign-off runs of the previous pass (run R13, same RTL and
-benches). CI (`bash .ci/run`) passed on a clean clone of commit 75d0d2a
-with an empty HOME in about 15 minutes, beside the sign-off runs; later
-commits change only text and the pending list.
+benches). CI (`bash .ci/run`) passed on clean clones of commits 75d0d2a and d1f1f38
+with an empty HOME, in about 15 minutes each beside the sign-off runs;
+later commits change only text and the pending list.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -99,9 +99,10 @@ Closed:
   SDC).
 - The top's detailed route: no marker and no antenna miss.
 - Sign-off checks passed on R14 so far: at both levels lock, design, size,
-  structure, equiv, placement, grid, crossings, parasitics and corners; at
-  the top also antenna, routing, bench, coverage, clocks, gatesim, power,
-  sdc, constrained and exceptions; at the tile macros. The register port's
+  structure, equiv, placement, grid, crossings, parasitics, corners,
+  coverage, clocks, power, sdc, constrained and exceptions; at the top also
+  antenna, routing, bench and gatesim; at the tile macros, drop (ir) and
+  rtl. The register port's
   clock-domain crossings are listed with their schemes, and func holds
   `test_mode` at 0.
 - Own scripts with bad inputs that each rejects: flat timing across the
@@ -127,9 +128,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   must be routed again on it.
 - Flat timing: register skew across the levels 1.112 ns (fetch capture
   registers behind clock gates far from their tree nets).
-- Sign-off's drop check, DRC at both levels, the top's LVS, the RTL
-  checks, and the own scan shift and floorplan checks had not finished
-  when this pass was landed. The own drop estimate meets every limit.
+- DRC at both levels, the top's LVS, drop and RTL checks, the tile's
+  bench, mutants and gatesim, and the own scan shift and floorplan checks
+  had not finished when this pass was landed. The tile's sign-off drop
+  check and the own drop estimate meet every limit.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
