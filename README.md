@@ -100,8 +100,8 @@ Closed:
 - The top's detailed route: no marker and no antenna miss.
 - Sign-off checks passed on R14 so far: at both levels lock, design, size,
   structure, equiv, placement, grid, crossings, parasitics, corners,
-  coverage, clocks, power, sdc, constrained and exceptions; at the top also
-  antenna, routing, bench and gatesim; at the tile macros, drop (ir) and
+  bench, coverage, clocks, power, sdc, constrained and exceptions; at the
+  top also antenna, routing and gatesim; at the tile macros, drop (ir) and
   rtl. The register port's
   clock-domain crossings are listed with their schemes, and func holds
   `test_mode` at 0.
@@ -128,8 +128,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   must be routed again on it.
 - Flat timing: register skew across the levels 1.112 ns (fetch capture
   registers behind clock gates far from their tree nets).
-- DRC at both levels, the top's LVS, drop and RTL checks, the tile's
-  bench, mutants and gatesim, and the own scan shift and floorplan checks
+- DRC at both levels, the top's LVS, drop and RTL checks, both levels'
+  mutants, the tile's gatesim, and the own scan shift and floorplan checks
   had not finished when this pass was landed. The tile's sign-off drop
   check and the own drop estimate meet every limit.
 - `make signoff` has not yet been run from a clean checkout.
