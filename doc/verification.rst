@@ -902,9 +902,13 @@ with the extraction scaled for each corner:
 
    ``make own-checks OWN_THREADS=2``
 
-Flat timing gave the lines below, in ns. The scan shift and the floorplan
-check had not finished when this pass was landed, and their results are
-not claimed here.
+Flat timing gave the lines below, in ns. The scan shift flushed its
+pattern through every chain of both routed netlists (PASS). The floorplan
+checks passed at both levels, and the slice check at the top; at the tile
+two of 4,538 flip-flops (``u_dest.sdst[21]_reg``,
+``u_sequencer.o_rb[0]_reg``) lie up to 24 um below the control band's
+edge, moved by a legalization after the slices were released for repair,
+so the tile's slice check fails.
 
 =======  ======  =========  =========  ========  ========  ===========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Largest skew

@@ -237,9 +237,22 @@ The largest skew lies between ``u_fetch_b.fetch_data[17]_reg`` and
 capture registers sit behind clock gates that the tree builder hung 690 to
 770 um from their drivers.
 
-The tile's routing check failed as well, on the router's markers (1,896
-Metal2, 903 Metal3 and 255 Metal4 shorts, 790 spacing violations), and its
-clocks, sdc, constrained and exceptions checks passed.
+The tile's whole run then ended. Its routing check failed on the
+router's markers (1,896 Metal2, 903 Metal3 and 255 Metal4 shorts, 790
+spacing violations) and its DRC on 485 Metal2, 43 Metal3 and 11 Metal4
+spacing, 10 Metal2 width and 1 Via2 spacing results; bench, coverage,
+mutants, gatesim, clocks, power, drop (ir), sdc, constrained, exceptions
+and rtl passed. It read SIGNOFF FAIL only because the pending list it read
+at its start still held rows for checks that now pass; with the list of
+this pass its misses are all listed. Its figures went to
+``runs/signoff.csv`` (setup -0.493 ns, hold +0.052 ns, 15.6 mW).
+
+The own scan shift flushed a pattern through every chain of both routed
+netlists (PASS), the floorplan checks passed at both levels and the top's
+slice check passed. The tile's slice check failed: two of its 4,538
+flip-flops (``u_dest.sdst[21]_reg``, ``u_sequencer.o_rb[0]_reg``) lie up
+to 24 um below the control band's edge, moved by a legalization after the
+slices were released for repair.
 
 5. Not run and next steps
 =========================

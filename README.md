@@ -61,7 +61,7 @@ later commits change only text and the pending list.
 | Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
 | Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) | R14, open |
 | Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.68% VDD, 0.37% VSS; top's own 0.77% VDD, 0.64% VSS; 1.45% at the tile's cells; sign-off's drop check not finished at the landing | own script on R14, estimate |
-| DRC, LVS | clean | tile LVS: 260 shorts from the route markers; DRC and the top's LVS not finished at the landing | R14, open |
+| DRC, LVS | clean | tile: 260 LVS shorts and 550 DRC results (M2.b 485, M3.b 43, M4.b 11, M2.a 10, V2.b 1), all from the route markers; the top's DRC and LVS not finished at the landing | R14, open |
 | Antennas | clean | tile: 49 nets (no antenna round after a route with markers); top: none | R14, open |
 | Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 45,606 at global route | R3, R14 |
 | Top's own size | about 11,000 cells (estimate) | 16,750 cells at global route | R14 |
@@ -101,8 +101,8 @@ Closed:
 - Sign-off checks passed on R14 so far: at both levels lock, design, size,
   structure, equiv, placement, grid, crossings, parasitics, corners,
   bench, coverage, clocks, power, sdc, constrained and exceptions; at the
-  top also antenna, routing and gatesim; at the tile macros, drop (ir) and
-  rtl. The register port's
+  top also antenna, routing and gatesim; at the tile macros, mutants,
+  gatesim, drop (ir) and rtl. The register port's
   clock-domain crossings are listed with their schemes, and func holds
   `test_mode` at 0.
 - Own scripts with bad inputs that each rejects: flat timing across the
@@ -128,10 +128,14 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   must be routed again on it.
 - Flat timing: register skew across the levels 1.112 ns (fetch capture
   registers behind clock gates far from their tree nets).
-- DRC at both levels, the top's LVS, drop and RTL checks, both levels'
-  mutants, the tile's gatesim, and the own scan shift and floorplan checks
-  had not finished when this pass was landed. The tile's sign-off drop
-  check and the own drop estimate meet every limit.
+- The top's DRC, LVS, drop, RTL and mutant checks had not finished when
+  this pass was landed. The tile's whole run finished with all its misses
+  in the pending list (it read SIGNOFF FAIL only on rows that its start
+  still held for checks that now pass). The tile's sign-off drop check and
+  the own drop estimate meet every limit, and the own scan shift passes
+  through every chain of both routed netlists.
+- The tile's slice check fails on two flip-flops moved up to 24 um out of
+  the control band by a legalization during repair.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
