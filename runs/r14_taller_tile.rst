@@ -247,6 +247,10 @@ at its start still held rows for checks that now pass; with the list of
 this pass its misses are all listed. Its figures went to
 ``runs/signoff.csv`` (setup -0.493 ns, hold +0.052 ns, 15.6 mW).
 
+The top's LVS later passed 12 of its 13 items; the remaining one asks for
+the tile to be shown clean (signed off) first. The top's DRC, drop, RTL
+and mutant checks had not finished when this pass was landed.
+
 The own scan shift flushed a pattern through every chain of both routed
 netlists (PASS), the floorplan checks passed at both levels and the top's
 slice check passed. The tile's slice check failed: two of its 4,538

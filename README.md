@@ -61,7 +61,7 @@ later commits change only text and the pending list.
 | Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
 | Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) | R14, open |
 | Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.68% VDD, 0.37% VSS; top's own 0.77% VDD, 0.64% VSS; 1.45% at the tile's cells; sign-off's drop check not finished at the landing | own script on R14, estimate |
-| DRC, LVS | clean | tile: 260 LVS shorts and 550 DRC results (M2.b 485, M3.b 43, M4.b 11, M2.a 10, V2.b 1), all from the route markers; the top's DRC and LVS not finished at the landing | R14, open |
+| DRC, LVS | clean | tile: 260 LVS shorts and 550 DRC results (M2.b 485, M3.b 43, M4.b 11, M2.a 10, V2.b 1), all from the route markers; top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; the top's DRC not finished at the landing | R14, open |
 | Antennas | clean | tile: 49 nets (no antenna round after a route with markers); top: none | R14, open |
 | Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 45,606 at global route | R3, R14 |
 | Top's own size | about 11,000 cells (estimate) | 16,750 cells at global route | R14 |
@@ -128,8 +128,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   must be routed again on it.
 - Flat timing: register skew across the levels 1.112 ns (fetch capture
   registers behind clock gates far from their tree nets).
-- The top's DRC, LVS, drop, RTL and mutant checks had not finished when
-  this pass was landed. The tile's whole run finished with all its misses
+- The top's DRC, drop, RTL and mutant checks had not finished when this
+  pass was landed. Its LVS passes 12 of 13 items; the tile inside it
+  cannot be shown clean until the tile is signed off. The tile's whole run finished with all its misses
   in the pending list (it read SIGNOFF FAIL only on rows that its start
   still held for checks that now pass). The tile's sign-off drop check and
   the own drop estimate meet every limit, and the own scan shift passes
