@@ -76,6 +76,16 @@ set place_routability 0
 set util_exclude      {}
 set congestion_map    0
 
+# The scalar unit's tables are about 1,640 small gates in the fan-in of its
+# base and step registers. Global placement packs them at the east edge of
+# column s at about 50 cells in 625 um2, and that square held most of the
+# detailed route's markers in runs R8, R12 and R14 (918 of 2,475 in R14)
+# at 58% utilization. Two sites of padding on each side of those gates
+# bring the square down to about 38 (trial legalization of R14's global
+# placement); global placement does not see padding, the legalizer does.
+set place_padding_cones {u_scalar.m2_base*_reg/D u_scalar.m2_step*_reg/D}
+set place_padding_sites 2
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -98,12 +108,17 @@ set repair_hold_margin    0.05
 # -----------------------------------------------------------------------------
 
 # Metal3 is the tile's only horizontal routing layer, so it keeps more of
-# its tracks than the floorplan's estimate gives it, and Metal2 more as well.
-# With 0.5 on Metal2 and 0.15 on Metal3 the incremental global routes after
-# each repair round ran congested, and their detours took setup from +0.05
-# to -0.80 ns (run R14). These adjustments replace layer_adjustment from the
-# clock tree on.
-set route_layer_adjustment {Metal2 0.4 Metal3 0.05 Metal4 0.15}
+# its tracks than the floorplan's estimate gives it. With 0.15 on Metal3 the
+# incremental global routes after each repair round ran congested, and their
+# detours took setup from +0.05 to -0.80 ns (run R14). Of the two vertical
+# layers, Metal2 also carries every pin's access and held 1,566 of the 2,475
+# markers of R14's detailed route, at 69% of its global-route capacity
+# against 36% on Metal4. With 0.6 on Metal2 and none on Metal4, a global
+# route of R14's clock-tree database moved 37% of the Metal2 wiring to
+# Metal4 (Metal2 75% of its smaller capacity, Metal4 44%), without overflow
+# and with 0.3% more wire. These adjustments replace layer_adjustment from
+# the clock tree on.
+set route_layer_adjustment {Metal2 0.6 Metal3 0.05 Metal4 0.0}
 set route_region_adjustment {}
 set route_overflow_limit  0
 
@@ -120,10 +135,10 @@ set antenna_ratio_margin  30
 set route_antenna_rounds  3
 # In the taller outline the detailed route fell from 35,457 markers to 2,898
 # in seven iterations and then by 7% an iteration at 15 minutes each
-# (2,475 after the ninth, run R14), so the stage ends after eight and leaves
-# its database, with the markers reported, for the ECO and the GDS.
+# (2,475 after the ninth, run R14). The stage ends after iteration 14 and
+# leaves its database, with any markers reported, for the ECO and the GDS.
 # ROUTE_RESUME=1 takes that database up again.
-set route_end_iteration   8
+set route_end_iteration   14
 
 # -----------------------------------------------------------------------------
 # Finishing
@@ -145,6 +160,12 @@ set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 # and its routes on Metal2 to Metal4 then detoured by up to 1.8 ns.
 set slice_band_y      1024.38
 set slice_fill        0.45
+
+# The limit holds in windows of about 40 um of each row. With the whole row
+# as its unit, the const hub's 72 flip-flops filled the band's north-east
+# corner beside the hub pins, and the port buffers and hold buffers around
+# them made it the second square of markers in run R14 (503).
+set slice_window      40
 set slice_columns {
   x 0.96   166.56
   y 166.56 332.16

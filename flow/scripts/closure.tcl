@@ -9,7 +9,7 @@ proc load_closing {stage} {
   global out_dir platform closing_corners
   read_views $closing_corners
   read_db $out_dir/$stage.odb
-  source $platform/setRC.tcl
+  set_rc
   estimate_parasitics -placement
   set ::clock_tree_built 1
   read_constraints

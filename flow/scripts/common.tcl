@@ -37,6 +37,7 @@ proc read_views {{corners {}}} {
   }
 
   define_corners {*}$corners
+  set ::view_corners $corners
   foreach corner $corners {
     set suffix [dict get $corner_names $corner]
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
@@ -67,7 +68,55 @@ proc read_constraints {} {
     puts $text
     error "constraints/$design.sdc names $missing objects that $design lacks"
   }
+  set_rc
+}
+
+# Resistance and capacitance of the wires for the estimates before
+# extraction: the platform's per-layer values, with the capacitance of the
+# layers in layer_capacitance put in their place, and everything scaled by
+# the corner's factor in rc_corner_factors as the extraction is.
+#
+# The per-layer capacitance was fitted by least squares to the kit's
+# extraction of the routed databases of run R14 (wire capacitance against
+# routed length by layer, nets over 50 um: 8,528 at the top, 13,081 in the
+# tile). Metal3 came out at 0.207 (tile) and 0.211 fF/um (top) against the
+# platform's 0.183; Metal5, which carries the top's buses over the tiles,
+# at 0.218 against 0.086, which is why the top's long nets read up to four
+# times their global-route capacitance once extracted. Metal2 and Metal4
+# agree within 3% in the tile.
+set layer_capacitance {Metal3 2.09e-4 Metal5 2.18e-4}
+
+proc set_rc {} {
+  global platform layer_capacitance
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  set layers [regexp -all -inline -line \
+    {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $text]
+  set wires [regexp -all -inline -line \
+    {^set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $text]
+  if {[llength $layers] < 4 * 5 || [llength $wires] != 4 * 2} {
+    error "$platform/setRC.tcl: layer and wire values not found as expected"
+  }
+  # Vias as the platform gives them.
   source $platform/setRC.tcl
+  foreach corner $::view_corners {
+    set factor 1.0
+    if {[info exists ::rc_corner_factors] && [dict exists $::rc_corner_factors $corner]} {
+      set factor [dict get $::rc_corner_factors $corner]
+    }
+    foreach {- layer resistance capacitance} $layers {
+      if {[dict exists $layer_capacitance $layer]} {
+        set capacitance [dict get $layer_capacitance $layer]
+      }
+      set_layer_rc -corner $corner -layer $layer \
+        -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {- kind resistance capacitance} $wires {
+      set_wire_rc -corner $corner -$kind \
+        -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+    }
+  }
 }
 
 # Fail on unconstrained endpoints, unclocked registers and loops.
@@ -101,12 +150,41 @@ proc routing_setup {} {
   }
 }
 
+# Padding on each side of every combinational cell in the fan-in cones of
+# the pins that place_padding_cones names, so that a dense block of logic
+# such as a table in gates spreads over more rows and tracks. The stages up
+# to the global route's repair keep it; it is dropped before the diodes,
+# which may take the free sites.
+if {![info exists place_padding_sites]} {
+  set place_padding_sites 0
+}
+proc pad_cones {sites} {
+  if {![info exists ::place_padding_cones]} {
+    return
+  }
+  set pins [get_pins $::place_padding_cones]
+  if {![llength $pins]} {
+    error "place_padding_cones names no pin"
+  }
+  set cells {}
+  foreach cell [get_fanin -flat -to $pins -only_cells] {
+    if {![regexp {^sg13g2_s?df} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend cells $cell
+    }
+  }
+  set_placement_padding -instances $cells -left $sites -right $sites
+  return [llength $cells]
+}
+
 proc load_stage {stage} {
   global out_dir
   read_views
   read_db $out_dir/$stage.odb
   read_constraints
   routing_setup
+  if {$stage in {4_pdn 5_gpl 6_place 7_cts}} {
+    pad_cones $::place_padding_sites
+  }
 }
 
 proc save_stage {stage} {

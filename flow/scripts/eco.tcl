@@ -85,7 +85,7 @@ proc read_extracted {} {
 # to wire-load models, buffered the top's tile nets with sg13g2_buf_1 for a
 # few femtofarads, and the extracted final database read 0.7 pF on them
 # (-5.383 ns).
-source $platform/setRC.tcl
+set_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_extracted

@@ -112,6 +112,7 @@ if {$route_repair} {
 if {[info exists place_padding_masters]} {
   set_placement_padding -masters $place_padding_masters -right 0
 }
+pad_cones 0
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
 global_connect
 check_placement -verbose -report_file_name $reports/placement_violations_grt.txt

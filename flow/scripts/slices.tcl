@@ -109,8 +109,15 @@ proc squeeze {values low high} {
 # Move each region's flip-flops into the region, near where global placement
 # put them, onto legal sites, and fix them there. At most slice_fill of each
 # row's length inside a region goes to flip-flops, so logic can sit between.
+# Where slice_window (um) is set, each row is cut into windows about that
+# wide and the limit holds in every window, so that flip-flops drawn to one
+# group of pins cannot fill a corner of the region.
 proc fix_slices {} {
   global slice_fill
+  set window 0
+  if {[info exists ::slice_window]} {
+    set window $::slice_window
+  }
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set boxes [slice_boxes]
@@ -156,6 +163,23 @@ proc fix_slices {} {
         lappend column_rows [list $y $row_x0 $row_x1 $orient $site $left $right]
       }
     }
+
+    # Windows of each row piece: row index, left and right edge.
+    set windows {}
+    set index 0
+    foreach row $column_rows {
+      lassign $row - - - - - left right
+      set count 1
+      if {$window > 0} {
+        set count [expr {max(1, round(($right - $left) / ($window * $micron)))}]
+      }
+      set step [expr {($right - $left) / $count}]
+      for {set k 0} {$k < $count} {incr k} {
+        set window_right [expr {$k == $count - 1 ? $right : $left + ($k + 1) * $step}]
+        lappend windows [list $index [expr {$left + $k * $step}] $window_right]
+      }
+      incr index
+    }
     if {![llength $column_rows]} {
       error "slice $column holds no row"
     }
@@ -165,22 +189,24 @@ proc fix_slices {} {
     foreach inst $insts x $xs y $ys {
       set width [[$inst getMaster] getWidth]
       set ranked {}
-      set index 0
-      foreach row $column_rows {
-        lassign $row row_y - - - - left right
+      set number 0
+      foreach item $windows {
+        lassign $item index left right
+        set row_y [lindex $column_rows $index 0]
         set off [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
-        lappend ranked [list [expr {abs($row_y + $row_height / 2 - $y) + $off}] $index]
-        incr index
+        lappend ranked [list [expr {abs($row_y + $row_height / 2 - $y) + $off}] $number]
+        incr number
       }
       set chosen -1
       foreach item [lsort -real -index 0 $ranked] {
-        set index [lindex $item 1]
-        lassign [lindex $column_rows $index] - - - - - left right
+        set number [lindex $item 1]
+        lassign [lindex $windows $number] index left right
         set capacity [expr {int(($right - $left) * $slice_fill)}]
-        set used [expr {[dict exists $load $index] ? [dict get $load $index] : 0}]
+        set used [expr {[dict exists $load $number] ? [dict get $load $number] : 0}]
         if {$used + $width <= $capacity} {
           set chosen $index
-          dict set load $index [expr {$used + $width}]
+          dict set load $number [expr {$used + $width}]
+          set x [expr {min(max($x, $left + $width / 2), $right - $width / 2)}]
           break
         }
       }

@@ -20,6 +20,27 @@ if {$corner eq "lef"} {
   set text [read $file]
   close $file
   regsub {(\n  SIZE [^\n]*\n)} $text "\\1  SYMMETRY X Y ;\n" text
+
+  # Each obstruction covers the whole outline on its layer. The bounding box
+  # of the shapes that write_abstract_lef gives moves with the routing near
+  # the edges (0.6 um between the clock-tree and routed stages of run R14),
+  # and the top must be laid out on the abstract that it is signed off with.
+  set die [ord::get_db_block]
+  set box [$die getDieArea]
+  set micron [expr {double([$die getDbUnitsPerMicron])}]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / $micron}] \
+    [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+  set obs_start [string first "\n  OBS\n" $text]
+  if {$obs_start < 0} {
+    error "the abstract of $design has no obstructions"
+  }
+  set head [string range $text 0 $obs_start]
+  set tail [string range $text [expr {$obs_start + 1}] end]
+  set count [regsub -all -line {^(\s+)RECT\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s*;} $tail "\\1$outline" tail]
+  if {!$count} {
+    error "the abstract of $design has no obstruction rectangle"
+  }
+  set text "$head$tail"
   set file [open $out_dir/$design.lef w]
   puts -nonewline $file $text
   close $file
