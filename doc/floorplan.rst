@@ -105,7 +105,11 @@ the component, names of vec4 pipeline arrays carry the lane as their first
 index, and 96-bit vectors hold component k in bits 24k+23 to 24k. A first
 global placement shows where each flip-flop wants to sit. Each region's
 flip-flops are then moved into the region with their order kept, put on legal
-sites, filling at most 45% of any row's length within the region, and fixed.
+sites, filling at most 45% of each 40 um window of a row within the region,
+and fixed. With the whole row as the unit (runs up to R14), the constant
+hub's 72 flip-flops filled the band's north-east corner beside the hub's
+pins, and with the port buffers and hold buffers around them that corner
+held 503 of R14's 2,475 route markers.
 The rest of the logic is placed around them. In the placed tile of run R8,
 40% of the band's row length goes to flip-flops, 26% in a lane column and
 13% in ``s``.
@@ -239,10 +243,18 @@ adjustments are lowered for routing as listed in the table below.
 ==========  ==========  ===============================
 Layer       Direction   Global-route adjustment
 ==========  ==========  ===============================
-Metal2      Vertical    0.40
+Metal2      Vertical    0.60
 Metal3      Horizontal  0.05
-Metal4      Vertical    0.15
+Metal4      Vertical    0.00
 ==========  ==========  ===============================
+
+Metal2 also carries the access to every cell pin. Up to run R14 it kept
+60% of its capacity (adjustment 0.40) and Metal4 85%, and the global route
+filled 69% of Metal2's capacity against 36% of Metal4's; Metal2 then held
+1,566 of the 2,475 markers left by R14's detailed route. A global route of
+R14's clock-tree database with 0.60 on Metal2 and none on Metal4 moved 37%
+of the Metal2 wiring to Metal4, without overflow and with 0.3% more wire,
+and run R15 routes with these values.
 
 On the global route's parasitics the tile first loses about 1.2 ns of setup
 on the paths between the slice columns. Slew and capacitance are repaired,
@@ -257,16 +269,50 @@ cells in a few squares where the cell pins crowd (run R8). Padding those
 cells with one free site each (runs R10 and R12) slowed the route instead:
 1,011 markers were left after 21 iterations, in the same squares, which
 held 1.7 times the tile's pins per unit of area. The padding was therefore
-dropped, and the outline was made taller (section 2.1, run R14). A global
+dropped, and the outline was made taller (section 2.1, run R14). In
+R14, 918 of the 2,475 markers left lay in one square at the east edge of
+column ``s`` (x 450 to 500 um, y 300 to 400 um), which held about 50 small
+gates in 625 um2 at 58% utilization, all in the fan-in of the scalar
+unit's base and step registers: the unit's tables in gates, about 1,640
+cells. From run R15 those cells alone get two free sites on each side in
+legalization (global placement does not see padding); on R14's global
+placement that brings the densest 25 um squares from about 50 of them to
+about 38. A global
 route with 0.5 on Metal2 and 0.15 on Metal3 in the taller outline ran
 congested in its incremental routes after each repair round, whose detours
 took setup from +0.05 ns to -0.80 ns, so the adjustments above stay.
-A detailed route ends at its 30th iteration at the latest, with its markers
+A detailed route ends at its 14th iteration at the latest, with its markers
 reported, and the database of its first pass is kept before the antenna
 rounds. A first pass that ends with markers gets no antenna round, since
 each round would spend the iterations again on the same markers; its
 antenna misses are reported. ``ROUTE_RESUME=1`` takes the first pass from
 the kept database of an earlier run on the same global route.
+
+Before extraction, wires are estimated from the platform's resistance and
+capacitance per layer, with two capacitances fitted to the kit's
+extraction and every value scaled by the corner's factor below. The fit is
+by least squares of each net's extracted wire capacitance against its
+routed length on each layer, over the nets longer than 50 um of run R14's
+routed databases, as listed in the table below. Metal5 carries the top's
+buses over the tiles, and its estimate of less than half the extracted
+value is why the top's long nets read up to four times their global-route
+capacitance once extracted. With the fitted values and the corner factor,
+a global route of R14's tile read -0.762 ns of setup where the extraction
+of its detailed route read -0.625 ns; with the platform's values it read
+-0.110 ns.
+
+==========  ====================  ====================  ====================
+Layer       Platform (fF/um)      Fitted, tile          Fitted, top
+==========  ====================  ====================  ====================
+Metal2      0.169                 0.164                 0.139
+Metal3      0.183                 0.207                 0.211
+Metal4      0.166                 0.164                 0.166
+Metal5      0.086                 --                    0.218
+==========  ====================  ====================  ====================
+
+The estimate keeps the platform's values for Metal2 and Metal4 and takes
+0.209 fF/um for Metal3 and 0.218 fF/um for Metal5. The fit leaves a median
+error of 10% on a net.
 
 The kit has one set of extraction rules, at nominal RC, while sign-off
 times the slow corner at maximum RC and the fast one at minimum RC, about
@@ -320,6 +366,11 @@ is lost. The stream also writes a picture of the routed layout.
 
 The abstract and the timing models for the top are written from the routed
 tile, on its extracted parasitics, with one corner loaded in each session.
+The abstract's obstruction on each of Metal1 to Metal4 covers the whole
+outline. The bounding box of the routed shapes, which the abstract writer
+gives, moved by 0.6 um between the clock-tree and the routed stage of run
+R14, and the top must be laid out on the abstract that it is signed off
+with.
 With several corners loaded the fast model takes the slow corner's delays,
 which would hide hold misses at the top. The clock port has no driving cell
 in these sessions, since its delay would be counted into every arc of the
@@ -581,8 +632,13 @@ The SRAMs' and the tiles' clock pins leave the clock net while the tree is
 built for the top's registers and clock gates, with the tile's settings of
 section 2.6. The tiles then get a tree of their own from the port, a root
 buffer in the spine and an ``sg13g2_buf_16`` beside each tile's pin. Each
-SRAM joins the nearest leaf net of the registers' tree that has fewer than
-eight loads. A chain of ``sg13g2_buf_16`` from the port then delays the
+SRAM's clock pin gets an ``sg13g2_buf_8`` of its own beside it, on the
+nearest leaf net of the registers' tree that has fewer than eight loads.
+Tied to the leaf nets directly, the pins lay 75 to 740 um from their
+drivers; once the estimate's Metal5 capacitance was fitted to the
+extraction (section 2.7), one of them read a slew of 2.08 ns at the slow
+corner, which raised the SRAM's hold time to 2.5 ns (-1.923 ns hold at the
+global route of run R15's first clock tree). A chain of ``sg13g2_buf_16`` from the port then delays the
 early tree, until the mean arrival at the top's registers equals the mean of
 the tiles' pins plus their insertion delay at the slow corner. Every tile's
 registers must then lie within 300 ps of the top's mean at both corners.

@@ -166,6 +166,7 @@ set cts_buffer_distance   100
 set cts_buffers           {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer       sg13g2_buf_16
 set cts_late_macros       {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist vsp_tile}
+set cts_sram_buffer       sg13g2_buf_8
 set port_trees            {scan_en}
 set port_tree_buffer      sg13g2_buf_4
 set repair_setup_margin   0.0
@@ -181,7 +182,11 @@ set eco_clock_sink_distance 450
 # -----------------------------------------------------------------------------
 # The spine's horizontal tracks run short where the buses leave row 1's centre
 # gap for the hub, so Metal3 and Metal5 keep more of them for routing.
-set route_layer_adjustment {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.0}
+# The incremental routes of run R15 overflowed by one horizontal track in a
+# few gcells along the east edge of the spine below row 1 (x 1,785 um,
+# y 1,418 to 1,577 um), so Metal3 keeps 95% of its tracks and Metal4, 9%
+# used, all of them.
+set route_layer_adjustment {Metal2 0.3 Metal3 0.05 Metal4 0.0 Metal5 0.0}
 
 # Below row 1's centre gap the buses turn into the spine towards the hub, and
 # the detailed route stalled there on Metal2 shorts among the hub's cells,
@@ -209,12 +214,17 @@ set route_repair          2
 # repair.
 set route_round_design    1
 
-# Slew and capacitance are repaired at the global route with half of each
-# limit to spare (10% elsewhere): in run R13 the extracted nets from the
-# constant store's capture registers across the spine read up to 1.8 times
-# their global-route capacitance, and the ECO on the routed database
-# repairs no slew.
-set route_limit_margin    50
+# Slew and capacitance are repaired at the global route with a fifth of
+# each limit to spare (10% elsewhere), for the rest of the estimate's error
+# and because the ECO on the routed database repairs no slew. The margin was
+# one half while the estimate took Metal5 at 0.086 fF/um: in run R13 the
+# extracted nets from the constant store's capture registers across the
+# spine read up to 1.8 times their global-route capacitance. On the fitted
+# estimate (section 2.7 of the floorplan document) one half added 1,115
+# buffers in the first round of run R15, and the incremental route then
+# detoured nets of the register port's channel under the instruction banks
+# (a net of two cells 62 um apart read 0.40 pF, -4.707 ns).
+set route_limit_margin    20
 set block_diodes          1
 set antenna_diode         sg13g2_antennanp
 set antenna_iterations    5

@@ -54,9 +54,14 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-# Each SRAM's clock pin joins the nearest leaf net of the registers' tree
-# that has a load to spare, so that it is clocked with the registers.
+# Each SRAM's clock pin gets a buffer of its own beside the pin, on the
+# nearest leaf net of the registers' tree that has a load to spare, so that
+# it is clocked with the registers. Tied to the leaf net directly, the pins
+# lay 75 to 740 um from their drivers, and once Metal5's capacitance was
+# fitted to the extraction one read a 2.08 ns slew and a 2.5 ns hold time
+# at the slow corner (-1.923 ns hold).
 proc attach_sram_clocks {detached fanout_limit} {
+  set index 0
   foreach item $detached {
     lassign $item pin root
     if {[[$pin getMTerm] getName] ne "A_CLK"} {
@@ -84,8 +89,9 @@ proc attach_sram_clocks {detached fanout_limit} {
     if {$best eq ""} {
       error "no leaf net of [$root getName] can take [[$pin getInst] getName]"
     }
-    $pin connect [lindex $best 1]
-    puts [format "clock tree: %s on %s, %.0f um away" [[$pin getInst] getName] \
+    set branch [place_clock_buffer clkbuf_sram_[incr index] $::cts_sram_buffer [lindex $best 1] $px $py]
+    $pin connect $branch
+    puts [format "clock tree: %s behind a buffer on %s, %.0f um away" [[$pin getInst] getName] \
       [[lindex $best 1] getName] [expr {[lindex $best 0] / 1000.0}]]
   }
 }

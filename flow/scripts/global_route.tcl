@@ -41,6 +41,22 @@ proc check_overflow {report} {
   }
 }
 
+# The router writes every later congestion report under the name given to
+# the session's first global route, whatever a later call names (run R15's
+# top: three incremental routes warned of congestion and wrote no report
+# under their own names, so their check read no overflow). The first name
+# is therefore cleared before each later route, and what the route wrote
+# there is moved to the later name and counted.
+proc end_incremental_route {report} {
+  global reports
+  file delete $report $reports/congestion_grt.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {[file exists $reports/congestion_grt.rpt] && ![file exists $report]} {
+    file rename $reports/congestion_grt.rpt $report
+  }
+  check_overflow $report
+}
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -72,8 +88,7 @@ if {$route_repair} {
   if {[info exists cross_rows]} {
     repair_crossings grt_design
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_grt_design.rpt
-  check_overflow $reports/congestion_grt_design.rpt
+  end_incremental_route $reports/congestion_grt_design.rpt
 
   # Legalizing the first round's buffers costs up to 0.2 ns on the paths
   # between the slice columns, so later rounds repair what it lost. The
@@ -94,8 +109,7 @@ if {$route_repair} {
     if {[info exists cross_rows]} {
       repair_crossings grt_timing_$round
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_grt_timing_$round.rpt
-    check_overflow $reports/congestion_grt_timing_$round.rpt
+    end_incremental_route $reports/congestion_grt_timing_$round.rpt
   }
   hold_slices $held
 
@@ -113,7 +127,12 @@ if {[info exists place_padding_masters]} {
   set_placement_padding -masters $place_padding_masters -right 0
 }
 pad_cones 0
+file delete $reports/congestion_grt_antennas.rpt $reports/congestion_grt.rpt
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+if {[file exists $reports/congestion_grt.rpt]} {
+  file rename $reports/congestion_grt.rpt $reports/congestion_grt_antennas.rpt
+}
+check_overflow $reports/congestion_grt_antennas.rpt
 global_connect
 check_placement -verbose -report_file_name $reports/placement_violations_grt.txt
 check_antennas -report_file $reports/antennas_grt.txt
