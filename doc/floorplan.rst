@@ -658,7 +658,17 @@ Signals route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry the
 supplies. Where the buses leave row 1's centre gap for the hub, the spine's
 horizontal tracks run short, so Metal3 and Metal5 keep more of their tracks
 from the clock tree on, as listed in the table below. The global route must
-finish without overflow before detailed routing starts.
+finish without overflow before detailed routing starts, and from run R15
+on the stage counts the overflow of every incremental route and of the
+antenna repair's reroute as well: the router writes every later congestion
+report under the name of the session's first route, so those routes had
+gone unchecked, and R14's two incremental routes had warned of congestion.
+With 0.10 on Metal3 and Metal4 (R14's values) R15's incremental routes
+left five to seven gcells one track over along the east edge of the spine
+below row 1; with 0.05 on Metal3 and none on Metal4 (R15b) none were left,
+but the detailed route then stalled at 185 to 350 markers in one square
+below row 3 where the register port's pin buffers crowd (x 1,550 to
+1,600 um, y 1,950 to 2,000 um), which R14's route had not.
 
 Below row 1's centre gap (x 1,560 to 1,810 um, y 1,391.04 to 1,572.48 um)
 Metal2 keeps only 40% of its capacity in the global route, so that the
@@ -673,8 +683,8 @@ to -2.198 ns, so it was dropped.
 Layer       Direction   Placement adjustment     Routing adjustment
 ==========  ==========  =======================  ===========================
 Metal2      Vertical    0.30                     0.30
-Metal3      Horizontal  0.20                     0.10
-Metal4      Vertical    0.10                     0.10
+Metal3      Horizontal  0.20                     0.05
+Metal4      Vertical    0.10                     0.00
 Metal5      Horizontal  0.10                     0.00
 ==========  ==========  =======================  ===========================
 
@@ -684,14 +694,16 @@ drives before the global route, 1,593 in all. Antennas are then repaired as
 in the tile (section 2.7), and only the plain fill cells fill the rows.
 
 The global route repairs in two rounds, as the tile does, and each round
-repairs slew and capacitance (with half of each limit to spare) before
+repairs slew and capacitance (with a fifth of each limit to spare) before
 setup and hold. With one round, the incremental route after its 683
 buffers detoured a two-pin net under row 1's centre gap to 0.5 pF
 (-1.964 ns); with two rounds that only repaired timing, the reroutes left
-40 slew and 6 capacitance misses (run R14). The margin of one half comes
-from run R13, where the extracted nets from the constant store's capture
+40 slew and 6 capacitance misses (run R14). The margin was one half from
+run R13, where the extracted nets from the constant store's capture
 registers across the spine read up to 1.8 times their global-route
-capacitance.
+capacitance. On the fitted estimate (section 2.7) one half added 1,115
+buffers in the first round of R15, and the incremental routes then
+detoured the register port's nets (-4.707 ns); one fifth added 274 to 346.
 
 4. Scan
 =======

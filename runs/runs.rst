@@ -13,7 +13,11 @@ extraction after the detailed route). Hold is
 the worst of both corners. Hold, overflow and DRC are not measured before
 the clock tree and routing, so those columns are empty until then. DRC
 counts the detailed router's markers where a route was stopped. Area is the
-standard-cell area without synthesis buffers.
+standard-cell area without synthesis buffers. From R15 on, the estimates
+before extraction take Metal3's and Metal5's capacitance fitted to the
+kit's extraction and scale every layer by the corner's RC factor, so R15's
+global-route slacks are not comparable with earlier ones (R14's tile read
+-0.110 ns on the platform's values and -0.762 ns on the fitted ones).
 
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 Run   Level and commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow (gcells)  DRC     Area (um2)
@@ -67,6 +71,14 @@ R14   ``vsp_top``, ed0b736           global     0.002     0.000     -0.147     0
                                      route
 R14   ``vsp_top``, ed0b736           detailed   --        --        --         --                 0       --
                                      route
+R15   ``vsp_tile``, c3e4fa8          global     -0.612    -8.687    0.050      1                  --      --
+                                     route
+R15a  ``vsp_top``, margin 50%        global     -4.707    -176.889  0.050      not                --      --
+                                     route                                     counted
+R15c  ``vsp_top``, 0.1 on Metal3     global     -2.207    -49.259   0.050      7                  --      --
+      and Metal4                     route
+R15b  ``vsp_top``, 822c529           global     -0.203    -6.727    0.026      0                  --      --
+                                     route
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -91,4 +103,5 @@ R11  ``r11_top_tile_views.rst``
 R12  ``r12_tile_route.rst``
 R13  ``r13_top_route.rst``
 R14  ``r14_taller_tile.rst``
+R15  ``r15_fitted_estimate.rst``
 ===  ============================================

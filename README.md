@@ -12,12 +12,34 @@ registers, are in `doc/`.
 
 ![Top GDS, run R14](runs/images/vsp_top_final.png)
 
-The design is **not signed off**. Both levels now go through the whole
-flow to GDS (run R14), dirty: the tile's detailed route ends after eight
+The design is **not signed off**. Both levels go through the whole flow
+to GDS (run R14), dirty: the tile's detailed route ends after eight
 iterations with 2,475 router markers (4,095 after its ECO), which the
 tile's DRC and LVS show as shorts, and both levels miss setup at the slow
-corner. The tile is 40 rows taller than before (820.32 x 1,391.04 um), and
-every row of the top above the tiles moved north with it.
+corner. The databases, GDS, views and sign-off figures below are R14's.
+
+Run R15 changed the flow for the causes that R14 showed, and took both
+levels again to their detailed routes, which did not end clean within this
+pass and were not carried to GDS (record `runs/r15_fitted_estimate.rst`):
+
+- The wire estimate before extraction takes Metal3's and Metal5's
+  capacitance fitted to the kit's extraction (Metal5: 0.218 fF/um against
+  the platform's 0.086) and scales each layer by the corner's RC factor.
+  On R14's tile the global route now reads -0.762 ns, where R14's
+  extraction read -0.625 ns and the platform's values -0.110 ns.
+- Tile: padding on the scalar tables' gates, slice flip-flops spread by
+  40 um windows, and Metal2's global-route share moved to Metal4. The
+  detailed route's markers fell faster than R14's (23,366 after the first
+  iteration against 35,457; 2,207 after iteration 8 against 2,475) but
+  not to zero.
+- Top: a buffer beside each SRAM's clock pin (an SRAM clock pin read a
+  2.08 ns slew on the fitted estimate), a smaller repair margin, and a
+  global-route overflow check that now sees the incremental routes. The
+  global route ended at -0.203 ns without overflow (R15b), but its
+  detailed route stalled at 185 markers in one square where the register
+  port's pin buffers crowd, so it was stopped.
+- Block abstracts obstruct their whole outline on each layer, so that the
+  abstract no longer moves with the routing near the edges.
 
 ## RTL freeze
 
@@ -52,11 +74,11 @@ later commits change only text and the pending list.
 | Line and branch coverage | 90% each | 100% and 100% at both levels | `--only coverage` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R13 sign-off run |
 | Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R13 sign-off run |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.126 ns (TNS -0.744) after the antenna diodes, hold +0.051 ns | R14, open |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns after the antenna diodes, hold -0.147 ns fast (3 SRAM data pins, left to the ECO) | R14 |
-| Global route overflow | none | 0 at both levels | R14 |
-| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins | R14, open |
-| Top detailed route | no marker | 0 markers, no antenna miss after two rounds | R14 |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.126 ns (TNS -0.744) after the antenna diodes, hold +0.051 ns, on the platform's wire values; -0.612 ns (TNS -8.687, 27 endpoints into the scalar unit's base and step registers) on the fitted estimate | R14, R15, open |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns after the antenna diodes, hold -0.147 ns fast, on the platform's wire values (R14); -0.203 ns (TNS -6.727), hold met, on the fitted estimate (R15b) | R14, R15b, open |
+| Global route overflow | none | 0 at both levels as counted then, but the incremental routes were not counted (R14's top warned of congestion twice); R15: tile 1 gcell in an incremental route, top 0 (R15b) | R14, R15 |
+| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins (R14); 2,207 after iteration 8 (R15) | R14, R15, open |
+| Top detailed route | no marker | 0 markers, no antenna miss after two rounds (R14); 185 markers after 13 iterations in one square of the register port's pin buffers, stopped (R15b) | R14, R15b |
 | Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met | R14, open |
 | Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
 | Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) | R14, open |
@@ -101,10 +123,15 @@ Closed:
 - Sign-off checks passed on R14 so far: at both levels lock, design, size,
   structure, equiv, placement, grid, crossings, parasitics, corners,
   bench, coverage, clocks, power, sdc, constrained and exceptions; at the
-  top also antenna, routing and gatesim; at the tile macros, mutants,
-  gatesim, drop (ir) and rtl. The register port's
+  top also antenna, routing, gatesim and rtl; at the tile macros,
+  mutants, gatesim, drop (ir) and rtl. The register port's
   clock-domain crossings are listed with their schemes, and func holds
   `test_mode` at 0.
+- The wire estimate before extraction fitted to the kit's extraction per
+  layer and scaled by corner; a buffer beside each SRAM's clock pin; a
+  global-route stage that counts the overflow of its incremental and
+  antenna routes; block abstracts that obstruct their whole outline
+  (flow of R15).
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
@@ -112,31 +139,37 @@ Closed:
   `make xprop-cases`).
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The tile's detailed route ends after eight iterations with 2,475 markers
-  (4,095 after its ECO), so its DRC and LVS fail (260 shorts) and it got no
-  antenna round (49 antenna nets). The taller outline (60.6% at global
-  route) did not clear the square on the boundary of columns s and z,
-  which held most markers in every run, and the new port buffers made a
-  second one beside the hub's pins. Next: narrower crowding there (slice
-  widths and order around s, a wider hub pin group), then antenna rounds.
-- Setup at the slow corner: tile -0.493 ns, top -0.761 ns (sign-off). The
-  top's spine nets read up to four times their global-route capacitance
-  once extracted, which also leaves 45 slew and 25 capacitance misses; the
-  ECO repairs setup by sizing only. Top hold -0.006 ns on two tile inputs.
-- The top was routed on the tile's clock-tree abstract, and the macros
-  check wants the final abstract's slightly wider obstructions: the top
-  must be routed again on it.
-- Flat timing: register skew across the levels 1.112 ns (fetch capture
-  registers behind clock gates far from their tree nets).
-- The top's DRC, drop, RTL and mutant checks had not finished when this
-  pass was landed. Its LVS passes 12 of 13 items; the tile inside it
-  cannot be shown clean until the tile is signed off. The tile's whole run finished with all its misses
-  in the pending list (it read SIGNOFF FAIL only on rows that its start
-  still held for checks that now pass). The tile's sign-off drop check and
+- The tile's detailed route ends with markers: R14's after eight
+  iterations with 2,475 (4,095 after its ECO), so its DRC and LVS fail
+  (260 shorts) and it got no antenna round (49 antenna nets). R15's
+  changes (table padding, slice windows, Metal2 relieved for Metal4) cut
+  the first iterations' markers by a third to a half but left 2,207 after
+  iteration 8; Metal3, the tile's one horizontal layer, now limits it as
+  much as Metal2. R15's route runs to iteration 14 and its database was
+  not carried on in this pass.
+- Setup at the slow corner on R14's databases: tile -0.493 ns, top
+  -0.761 ns (sign-off), with 45 slew and 25 capacitance misses at the top
+  and hold -0.006 ns on two tile inputs. R15 found the cause of the top's
+  estimate error (Metal5's capacitance) and fitted the estimate; on it the
+  tile's global route reads -0.612 ns, on paths into the scalar unit's
+  base and step registers through the tables, about 30 gates deep.
+- The top's R15 detailed route stalled at 185 markers among the port
+  buffers below row 3 (x 1,550 to 1,600 um); next: spread those buffers,
+  then route, ECO and GDS on the whole-outline abstract, which clears the
+  macros check (R14's top was laid out on the tile's clock-tree abstract).
+- Flat timing: register skew across the levels 1.112 ns on R14 (fetch
+  capture registers behind clock gates far from their tree nets). At R15's
+  clock tree the top's gated subtrees lay within -0.185 to +0.172 ns of the
+  top's mean on placement parasitics, so the skew grows after routing.
+- The top's LVS passes 12 of 13 items; the tile inside it cannot be shown
+  clean until the tile is signed off. The tile's whole run finished with
+  all its misses in the pending list. The tile's sign-off drop check and
   the own drop estimate meet every limit, and the own scan shift passes
   through every chain of both routed netlists.
-- The tile's slice check fails on two flip-flops moved up to 24 um out of
-  the control band by a legalization during repair.
+- The tile's slice check fails on R14's final database on two flip-flops
+  moved up to 24 um out of the control band by a legalization during
+  repair; R15's databases keep every flip-flop in its region through the
+  global route.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
