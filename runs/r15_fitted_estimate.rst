@@ -115,7 +115,18 @@ Iteration  R14       R15
 Iteration 0 found 5,318 Metal2 shorts against R14's 14,275, and as many
 Metal3 shorts as R14 (6,132 against 6,152): Metal3, the one horizontal
 layer, is now as much the limit as Metal2. After the first iterations the
-counts fell by 15 to 20% an iteration, no faster than R14's.
+counts fell by 1 to 20% an iteration, no faster than R14's: 2,370, 2,341,
+2,207, 1,757 and 1,643 after iterations 7 to 11.
+
+The router's report of iteration 10 (the 1,757 markers left by it: 1,155 on
+Metal2, 390 on Metal3, 212 on Metal4) has none left beside the hub's pins,
+where R14 had 503, but 1,549 in x 400 to 500 um, y 150 to 350 um: the
+scalar unit's tables again, 50 um further south than in R14. The padding
+did spread them (at most 40 of their gates in a 25 um square at 52%
+utilization, against 50 at 65% in R14's placement), but the markers stayed
+with them, which points to their wiring, not only their pins, as more than
+the square's tracks carry. The next remedy lies in the tables themselves: a region of
+their own over a wider area, or tables built so that fewer nets cross them.
 
 3. Top
 ======

@@ -30,7 +30,7 @@ pass and were not carried to GDS (record `runs/r15_fitted_estimate.rst`):
 - Tile: padding on the scalar tables' gates, slice flip-flops spread by
   40 um windows, and Metal2's global-route share moved to Metal4. The
   detailed route's markers fell faster than R14's (23,366 after the first
-  iteration against 35,457; 2,207 after iteration 8 against 2,475) but
+  iteration against 35,457; 2,341 after iteration 8 against 2,475) but
   not to zero.
 - Top: a buffer beside each SRAM's clock pin (an SRAM clock pin read a
   2.08 ns slew on the fitted estimate), a smaller repair margin, and a
@@ -77,12 +77,12 @@ later commits change only text and the pending list.
 | Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.126 ns (TNS -0.744) after the antenna diodes, hold +0.051 ns, on the platform's wire values; -0.612 ns (TNS -8.687, 27 endpoints into the scalar unit's base and step registers) on the fitted estimate | R14, R15, open |
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns after the antenna diodes, hold -0.147 ns fast, on the platform's wire values (R14); -0.203 ns (TNS -6.727), hold met, on the fitted estimate (R15b) | R14, R15b, open |
 | Global route overflow | none | 0 at both levels as counted then, but the incremental routes were not counted (R14's top warned of congestion twice); R15: tile 1 gcell in an incremental route, top 0 (R15b) | R14, R15 |
-| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins (R14); 2,207 after iteration 8 (R15) | R14, R15, open |
+| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins (R14); 2,341 after iteration 8, 1,757 after iteration 10 (88% of them in the scalar unit's tables) and 1,643 after iteration 11 (R15) | R14, R15, open |
 | Top detailed route | no marker | 0 markers, no antenna miss after two rounds (R14); 185 markers after 13 iterations in one square of the register port's pin buffers, stopped (R15b) | R14, R15b |
 | Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met | R14, open |
 | Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
 | Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) | R14, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.68% VDD, 0.37% VSS; top's own 0.77% VDD, 0.64% VSS; 1.45% at the tile's cells; sign-off's drop check not finished at the landing | own script on R14, estimate |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.68% VDD, 0.37% VSS; top's own 0.77% VDD, 0.64% VSS; 1.45% at the tile's cells; sign-off's drop check passes at both levels (top: 0.17% of VDD, 0.16% of VSS, the tile's power taken from its Liberty only) | own script and sign-off on R14, estimates |
 | DRC, LVS | clean | tile: 260 LVS shorts and 550 DRC results (M2.b 485, M3.b 43, M4.b 11, M2.a 10, V2.b 1), all from the route markers; top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; the top's DRC not finished at the landing | R14, open |
 | Antennas | clean | tile: 49 nets (no antenna round after a route with markers); top: none | R14, open |
 | Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 45,606 at global route | R3, R14 |
@@ -123,7 +123,8 @@ Closed:
 - Sign-off checks passed on R14 so far: at both levels lock, design, size,
   structure, equiv, placement, grid, crossings, parasitics, corners,
   bench, coverage, clocks, power, sdc, constrained and exceptions; at the
-  top also antenna, routing, gatesim and rtl; at the tile macros,
+  top also antenna, routing, gatesim, rtl and drop (ir, 0.17% of VDD at
+  worst, with the tile's power from its Liberty only); at the tile macros,
   mutants, gatesim, drop (ir) and rtl. The register port's
   clock-domain crossings are listed with their schemes, and func holds
   `test_mode` at 0.
@@ -143,10 +144,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   iterations with 2,475 (4,095 after its ECO), so its DRC and LVS fail
   (260 shorts) and it got no antenna round (49 antenna nets). R15's
   changes (table padding, slice windows, Metal2 relieved for Metal4) cut
-  the first iterations' markers by a third to a half but left 2,207 after
-  iteration 8; Metal3, the tile's one horizontal layer, now limits it as
-  much as Metal2. R15's route runs to iteration 14 and its database was
-  not carried on in this pass.
+  the first iterations' markers by a third to a half and cleared the
+  hub's corner, but left 1,757 after iteration 10, 88% of them in the
+  square of the scalar unit's tables, which the padding spread but did
+  not relieve, and 1,643 after iteration 11. Next: the tables in a wider region of their own, or built
+  so that fewer nets cross them. R15's route runs to iteration 14 and its
+  database was not carried on in this pass.
 - Setup at the slow corner on R14's databases: tile -0.493 ns, top
   -0.761 ns (sign-off), with 45 slew and 25 capacitance misses at the top
   and hold -0.006 ns on two tile inputs. R15 found the cause of the top's
