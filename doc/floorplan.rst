@@ -277,7 +277,10 @@ unit's base and step registers: the unit's tables in gates, about 1,640
 cells. From run R15 those cells alone get two free sites on each side in
 legalization (global placement does not see padding); on R14's global
 placement that brings the densest 25 um squares from about 50 of them to
-about 38. A global
+about 38. In R15 the densest square held 40 at 52% utilization, yet 852 of
+the 939 markers left after the detailed route's iteration 14 still lay
+among the tables' gates (x 400 to 500 um, y 150 to 350 um), so the padding
+does not suffice. A global
 route with 0.5 on Metal2 and 0.15 on Metal3 in the taller outline ran
 congested in its incremental routes after each repair round, whose detours
 took setup from +0.05 ns to -0.80 ns, so the adjustments above stay.

@@ -75,7 +75,11 @@ of its incremental routes (below).
 
 The tile was built from its floorplan (``make tile-grt THREADS=6``).
 Placement ended at 56.1% and no flip-flop left its slice through the
-global route. The clock-tree stage met setup and hold on placement
+global route. The placement is pictured in
+``images/vsp_tile_place_r15.png`` (north up; slice flip-flops coloured by
+column, the band's in cyan, other cells grey): the band's flip-flops now
+stand in the 40 um windows, and the tables' padded gates form the lighter
+field at the east edge of column ``s`` below y = 550 um. The clock-tree stage met setup and hold on placement
 parasitics. On the fitted estimate the global route read the lines below
 before and after its two repair rounds, which added 410 and 95 buffers and
 sized 768 and 116 cells; it ended with 46,864 cells, 62.0% of the core.
@@ -110,13 +114,27 @@ Iteration  R14       R15
 4          4,371     3,666
 5          3,589     3,071
 6          2,898     2,648
+7          2,663     2,370
+8          2,475     2,341
+9          --        2,207
+10         --        1,757
+11         --        1,643
+12         --        1,393
+13         --        1,031
+14         --        939
 =========  ========  ========
+
+The stage ended after iteration 14 with 939 markers (720 shorts, 219
+spacing; 584 on Metal2, 190 on Metal3, 165 on Metal4) and 35 antenna
+nets, 3 hours 20 minutes after it started (at a lower priority from
+iteration 6 on, beside the top's stages and sign-off runs); 852 of the 939
+lie in the tables' square below. The database was not carried through the
+ECO, the finishing stage and the GDS in this pass.
 
 Iteration 0 found 5,318 Metal2 shorts against R14's 14,275, and as many
 Metal3 shorts as R14 (6,132 against 6,152): Metal3, the one horizontal
 layer, is now as much the limit as Metal2. After the first iterations the
-counts fell by 1 to 20% an iteration, no faster than R14's: 2,370, 2,341,
-2,207, 1,757 and 1,643 after iterations 7 to 11.
+counts fell by 1 to 26% an iteration, about as fast as R14's.
 
 The router's report of iteration 10 (the 1,757 markers left by it: 1,155 on
 Metal2, 390 on Metal3, 212 on Metal4) has none left beside the hub's pins,

@@ -30,8 +30,9 @@ pass and were not carried to GDS (record `runs/r15_fitted_estimate.rst`):
 - Tile: padding on the scalar tables' gates, slice flip-flops spread by
   40 um windows, and Metal2's global-route share moved to Metal4. The
   detailed route's markers fell faster than R14's (23,366 after the first
-  iteration against 35,457; 2,341 after iteration 8 against 2,475) but
-  not to zero.
+  iteration against 35,457; 2,341 after iteration 8 against 2,475; 939
+  after iteration 14, where the stage ends) but not to zero: 852 of them
+  lie among the scalar unit's tables.
 - Top: a buffer beside each SRAM's clock pin (an SRAM clock pin read a
   2.08 ns slew on the fitted estimate), a smaller repair margin, and a
   global-route overflow check that now sees the incremental routes. The
@@ -60,8 +61,11 @@ route and 5efe4f7 for its ECO, finishing stage and GDS, and with that of
 commit ed0b736 for the top up to its detailed route and 5efe4f7 for its
 ECO and finishing stages, on the tile's final views. The sign-off figures come from
 `signoff run --record` of both levels on those databases (configuration
-of commit 7c8baf5), which had not finished when this pass was landed: the
-figures below are those of the checks that had. The mutant figures come
+of commit 7c8baf5), which had not finished when that pass was landed; the
+top's DRC, drop, RTL and mutant checks were run again on the same
+databases in the next pass (`--only drc,ir,rtl,mutants`, same
+configuration). Run R15's figures are global-route and router-marker
+figures only, marked R15. The mutant figures come
 from the sign-off runs of the previous pass (run R13, same RTL and
 benches). CI (`bash .ci/run`) passed on clean clones of commits 75d0d2a and d1f1f38
 with an empty HOME, in about 15 minutes each beside the sign-off runs;
@@ -77,7 +81,7 @@ later commits change only text and the pending list.
 | Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.126 ns (TNS -0.744) after the antenna diodes, hold +0.051 ns, on the platform's wire values; -0.612 ns (TNS -8.687, 27 endpoints into the scalar unit's base and step registers) on the fitted estimate | R14, R15, open |
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns after the antenna diodes, hold -0.147 ns fast, on the platform's wire values (R14); -0.203 ns (TNS -6.727), hold met, on the fitted estimate (R15b) | R14, R15b, open |
 | Global route overflow | none | 0 at both levels as counted then, but the incremental routes were not counted (R14's top warned of congestion twice); R15: tile 1 gcell in an incremental route, top 0 (R15b) | R14, R15 |
-| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins (R14); 2,341 after iteration 8, 1,757 after iteration 10 (88% of them in the scalar unit's tables) and 1,643 after iteration 11 (R15) | R14, R15, open |
+| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins (R14); 2,341 after iteration 8 and 939 after iteration 14, 852 of them in the scalar unit's tables; 35 antenna nets (R15, not carried to GDS) | R14, R15, open |
 | Top detailed route | no marker | 0 markers, no antenna miss after two rounds (R14); 185 markers after 13 iterations in one square of the register port's pin buffers, stopped (R15b) | R14, R15b |
 | Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met | R14, open |
 | Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
@@ -145,11 +149,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   (260 shorts) and it got no antenna round (49 antenna nets). R15's
   changes (table padding, slice windows, Metal2 relieved for Metal4) cut
   the first iterations' markers by a third to a half and cleared the
-  hub's corner, but left 1,757 after iteration 10, 88% of them in the
+  hub's corner, but left 939 after iteration 14, 852 of them in the
   square of the scalar unit's tables, which the padding spread but did
-  not relieve, and 1,643 after iteration 11. Next: the tables in a wider region of their own, or built
-  so that fewer nets cross them. R15's route runs to iteration 14 and its
-  database was not carried on in this pass.
+  not relieve. Next: the tables in a wider region of their own, or built
+  so that fewer nets cross them. R15's routed database was not carried
+  through the ECO and GDS in this pass.
 - Setup at the slow corner on R14's databases: tile -0.493 ns, top
   -0.761 ns (sign-off), with 45 slew and 25 capacitance misses at the top
   and hold -0.006 ns on two tile inputs. R15 found the cause of the top's
