@@ -79,7 +79,7 @@ global route. The placement is pictured in
 ``images/vsp_tile_place_r15.png`` (north up; slice flip-flops coloured by
 column, the band's in cyan, other cells grey): the band's flip-flops now
 stand in the 40 um windows, and the tables' padded gates form the lighter
-field at the east edge of column ``s`` below y = 550 um. The clock-tree stage met setup and hold on placement
+field around the east edge of column ``s``, at about y = 190 to 530 um. The clock-tree stage met setup and hold on placement
 parasitics. On the fitted estimate the global route read the lines below
 before and after its two repair rounds, which added 410 and 95 buffers and
 sized 768 and 116 cells; it ended with 46,864 cells, 62.0% of the core.
