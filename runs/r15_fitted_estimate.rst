@@ -128,8 +128,37 @@ The stage ended after iteration 14 with 939 markers (720 shorts, 219
 spacing; 584 on Metal2, 190 on Metal3, 165 on Metal4) and 35 antenna
 nets, 3 hours 20 minutes after it started (at a lower priority from
 iteration 6 on, beside the top's stages and sign-off runs); 852 of the 939
-lie in the tables' square below. The database was not carried through the
-ECO, the finishing stage and the GDS in this pass.
+lie in the tables' square below. The ECO and finishing stages were run on
+a copy of it in a build folder of their own (``make BUILD=... tile-eco
+ROUTE_THREADS=8``, then ``tile-final``), so that R14's landed tile stayed
+in place; no GDS or views were made from them. The extraction before the
+ECO read the lines below, against the global route's -0.612 ns
+(TNS -8.687, 27 endpoints) on the fitted estimate; R14 read -0.625 ns
+(TNS -65.306) extracted against -0.126 ns (TNS -0.744) on the platform's
+values. The ECO changed 74 cells and rerouted 226 nets, and its three
+iterations of the detailed router left 1,884 markers (2,949, 2,054 and
+1,884), as R14's ECO had raised 2,475 to 4,095.
+
+::
+
+   eco_before, extracted parasitics
+   slow     setup      -0.830     -7.722
+   slow     hold        0.154      0.000
+   fast     hold        0.021      0.000
+   failing endpoints: setup 25, hold 0
+   final, extracted parasitics
+   slow     setup      -0.275     -2.102
+   slow     hold        0.194      0.000
+   fast     hold        0.050      0.000
+   failing endpoints: setup 13, hold 0
+   limit violations: slew 0, capacitance 0, fanout 11
+
+R14's final tile read -0.496 ns (TNS -9.404, 71 endpoints) with four
+capacitance misses. The fitted estimate thus put the global route's total
+negative slack within 13% of the extraction's, where R14's was a hundredth
+of it, though the worst path still read 0.22 ns worse once extracted.
+These extracted figures come from a database whose route still has 1,884
+markers, so they are not sign-off figures.
 
 Iteration 0 found 5,318 Metal2 shorts against R14's 14,275, and as many
 Metal3 shorts as R14 (6,132 against 6,152): Metal3, the one horizontal
