@@ -172,8 +172,12 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   capture registers behind clock gates far from their tree nets). At R15's
   clock tree the top's gated subtrees lay within -0.185 to +0.172 ns of the
   top's mean on placement parasitics, so the skew grows after routing.
-- The top's LVS passes 12 of 13 items; the tile inside it cannot be shown
-  clean until the tile is signed off. The tile's whole run finished with
+- The top's DRC did not finish in two runs on R14's databases (more than
+  2.6 hours, then more than 1.5 hours on four cores, with four copies of
+  the tile's GDS in the stream), and the top's mutant check, queued behind
+  it, did not run; its figures come from R13. The top's LVS passes 12 of
+  13 items; the tile inside it cannot be shown clean until the tile is
+  signed off. The tile's whole run finished with
   all its misses in the pending list. The tile's sign-off drop check and
   the own drop estimate meet every limit, and the own scan shift passes
   through every chain of both routed netlists.
