@@ -187,7 +187,7 @@ address pins: its clock pin hung 278 um from its leaf driver and read a
 2.08 ns slew, which raised the SRAM's hold time to 2.5 ns. Each SRAM clock
 pin now gets a buffer of its own beside it (commit 822c529), and the clock
 tree was built again; the tiles' registers were then clocked within
--0.135 to +0.085 ns of the top's mean at the slow corner.
+-0.136 to +0.085 ns of the top's mean at the slow corner.
 
 The global route was then made four times, as listed below; each change
 was made for what the previous one showed. Slacks are on the fitted

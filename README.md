@@ -68,12 +68,14 @@ ECO and finishing stages, on the tile's final views. The sign-off figures come f
 of commit 7c8baf5), which had not finished when that pass was landed; the
 top's DRC, drop, RTL and mutant checks were run again on the same
 databases in the next pass (`--only drc,ir,rtl,mutants`, same
-configuration). Run R15's figures are global-route and router-marker
-figures only, marked R15. The mutant figures come
+configuration). Run R15 was made with the flow of commit c3e4fa8 for the
+tile and 822c529 for the top; its figures are those of the global routes,
+the router's markers and the tile's ECO and finishing stages on a copy of
+its routed database, marked R15. The mutant figures come
 from the sign-off runs of the previous pass (run R13, same RTL and
-benches). CI (`bash .ci/run`) passed on clean clones of commits 75d0d2a and d1f1f38
-with an empty HOME, in about 15 minutes each beside the sign-off runs;
-later commits change only text and the pending list.
+benches). CI (`bash .ci/run`) passed on a clean clone of commit 17589a2
+with an empty HOME, in about 10 minutes beside a sign-off run; later
+commits change only text.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -87,11 +89,11 @@ later commits change only text and the pending list.
 | Global route overflow | none | 0 at both levels as counted then, but the incremental routes were not counted (R14's top warned of congestion twice); R15: tile 1 gcell in an incremental route, top 0 (R15b) | R14, R15 |
 | Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins (R14); 2,341 after iteration 8 and 939 after iteration 14, 852 of them in the scalar unit's tables; 35 antenna nets (R15, not carried to GDS) | R14, R15, open |
 | Top detailed route | no marker | 0 markers, no antenna miss after two rounds (R14); 185 markers after 13 iterations in one square of the register port's pin buffers, stopped (R15b) | R14, R15b |
-| Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met | R14, open |
+| Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met (R14); setup -0.275 ns (flow, 13 endpoints), hold met, on R15's ECO of a route with 1,884 markers (R15) | R14, R15, open |
 | Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
-| Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) | R14, open |
+| Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) (R14); tile means within -0.136 to +0.085 ns at slow at R15's clock tree | R14, R15, open |
 | Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.68% VDD, 0.37% VSS; top's own 0.77% VDD, 0.64% VSS; 1.45% at the tile's cells; sign-off's drop check passes at both levels (top: 0.17% of VDD, 0.16% of VSS, the tile's power taken from its Liberty only) | own script and sign-off on R14, estimates |
-| DRC, LVS | clean | tile: 260 LVS shorts and 550 DRC results (M2.b 485, M3.b 43, M4.b 11, M2.a 10, V2.b 1), all from the route markers; top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; the top's DRC not finished at the landing | R14, open |
+| DRC, LVS | clean | tile: 260 LVS shorts and 550 DRC results (M2.b 485, M3.b 43, M4.b 11, M2.a 10, V2.b 1), all from the route markers; top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; the top's DRC not finished in two runs | R14, open |
 | Antennas | clean | tile: 49 nets (no antenna round after a route with markers); top: none | R14, open |
 | Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 45,606 at global route | R3, R14 |
 | Top's own size | about 11,000 cells (estimate) | 16,750 cells at global route | R14 |
