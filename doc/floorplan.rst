@@ -302,7 +302,7 @@ value is why the top's long nets read up to four times their global-route
 capacitance once extracted. With the fitted values and the corner factor,
 a global route of R14's tile read -0.762 ns of setup where the extraction
 of its detailed route read -0.625 ns; with the platform's values it read
--0.110 ns.
+-0.126 ns.
 
 ==========  ====================  ====================  ====================
 Layer       Platform (fF/um)      Fitted, tile          Fitted, top

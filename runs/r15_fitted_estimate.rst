@@ -36,7 +36,7 @@ and R14's extraction before its ECO.
 ==========================  ==================  ==================  ==================
 Slow-corner setup (ns)      Platform estimate   Fitted estimate     R14 extraction
 ==========================  ==================  ==================  ==================
-Tile, WNS / TNS             -0.110 / -0.654     -0.762 / -183.2     -0.625 / -65.3
+Tile, WNS / TNS             -0.126 / -0.744     -0.762 / -183.2     -0.625 / -65.3
 Top, WNS / TNS              +0.002 / 0.000      -1.480 / -205.5     -1.279 / -97.3
 ==========================  ==================  ==================  ==================
 
@@ -74,15 +74,16 @@ of its incremental routes (below).
 =======
 
 The tile was built from its floorplan (``make tile-grt THREADS=6``).
-Placement ended at 56.1% and no flip-flop left its slice through the
-global route. The placement is pictured in
-``images/vsp_tile_place_r15.png`` (north up; slice flip-flops coloured by
-column, the band's in cyan, other cells grey): the band's flip-flops now
-stand in the 40 um windows, and the tables' padded gates form the lighter
-field around the east edge of column ``s``, at about y = 190 to 530 um. The clock-tree stage met setup and hold on placement
-parasitics. On the fitted estimate the global route read the lines below
-before and after its two repair rounds, which added 410 and 95 buffers and
-sized 768 and 116 cells; it ended with 46,864 cells, 62.0% of the core.
+Placement ended at 56.1% and no flip-flop left its slice through the global
+route. The placement is pictured in ``images/vsp_tile_place_r15.png``
+(north up; slice flip-flops coloured by column, the band's in cyan, other
+cells grey): the band's flip-flops now stand in the 40 um windows, and the
+tables' padded gates form the lighter field around the east edge of column
+``s``, at about y = 190 to 530 um. The clock-tree stage met setup and hold
+on placement parasitics. On the fitted estimate the global route read the
+lines below before and after its two repair rounds, which added 410 and 95
+buffers and sized 768 and 116 cells; it ended with 46,864 cells, 62.0% of
+the core.
 
 ::
 
@@ -96,10 +97,10 @@ sized 768 and 116 cells; it ended with 46,864 cells, 62.0% of the core.
 
 All the misses end at the scalar unit's base and step registers, after
 about 30 gates from the operand registers through the tables; the last two
-gates drive 84 and 46 fF. The tables' cells spread over about 130 by
-370 um in global placement, in R14 as now. The second round's incremental route ended with one
-overflowing gcell on Metal3, which the stage's check did not see (below);
-the detailed route was started on this database.
+gates drive 84 and 46 fF. The tables' cells spread over about 130 by 370 um
+in global placement, in R14 as now. The second round's incremental route
+ended with one overflowing gcell on Metal3, which the stage's check did not
+see (below); the detailed route was started on this database.
 
 The detailed route (``make tile-route ROUTE_THREADS=8``, beside the top's
 stages) read the counts below after each iteration, against R14.
@@ -125,19 +126,37 @@ Iteration  R14       R15
 =========  ========  ========
 
 The stage ended after iteration 14 with 939 markers (720 shorts, 219
-spacing; 584 on Metal2, 190 on Metal3, 165 on Metal4) and 35 antenna
-nets, 3 hours 20 minutes after it started (at a lower priority from
-iteration 6 on, beside the top's stages and sign-off runs); 852 of the 939
-lie in the tables' square below. The ECO and finishing stages were run on
-a copy of it in a build folder of their own (``make BUILD=... tile-eco
-ROUTE_THREADS=8``, then ``tile-final``), so that R14's landed tile stayed
-in place; no GDS or views were made from them. The extraction before the
-ECO read the lines below, against the global route's -0.612 ns
-(TNS -8.687, 27 endpoints) on the fitted estimate; R14 read -0.625 ns
-(TNS -65.306) extracted against -0.126 ns (TNS -0.744) on the platform's
-values. The ECO changed 74 cells and rerouted 226 nets, and its three
-iterations of the detailed router left 1,884 markers (2,949, 2,054 and
-1,884), as R14's ECO had raised 2,475 to 4,095.
+spacing; 584 on Metal2, 190 on Metal3, 165 on Metal4) and 35 antenna nets,
+3 hours 20 minutes after it started (at a lower priority from iteration 6
+on, beside the top's stages and sign-off runs); 852 of the 939 lie in the
+tables' square.
+
+Iteration 0 found 5,318 Metal2 shorts against R14's 14,275, and as many
+Metal3 shorts as R14 (6,132 against 6,152): Metal3, the one horizontal
+layer, is now as much the limit as Metal2. After the first iterations the
+counts fell by 1 to 26% an iteration, about as fast as R14's.
+
+The router's report of iteration 10 (the 1,757 markers left by it: 1,155 on
+Metal2, 390 on Metal3, 212 on Metal4) has none left beside the hub's pins,
+where R14 had 503, but 1,549 in x 400 to 500 um, y 150 to 350 um: the
+scalar unit's tables again, 50 um further south than in R14. The padding
+did spread them (at most 40 of their gates in a 25 um square at 52%
+utilization, against 50 at 65% in R14's placement), but the markers stayed
+with them, which points to their wiring, not only their pins, as more than
+the square's tracks carry. The next remedy lies in the tables themselves: a
+region of their own over a wider area, or tables built so that fewer nets
+cross them.
+
+The ECO and finishing stages were run on a copy of the routed database in a
+build folder of their own (``make BUILD=... tile-eco ROUTE_THREADS=8``,
+then ``tile-final``), so that R14's landed tile stayed in place; no GDS or
+views were made from them. The extraction before the ECO read the lines
+below, against the global route's -0.612 ns (TNS -8.687, 27 endpoints) on
+the fitted estimate; R14 read -0.625 ns (TNS -65.306) extracted against
+-0.126 ns (TNS -0.744) on the platform's values. The ECO changed 74 cells
+and rerouted 226 nets, and its three iterations of the detailed router left
+1,884 markers (2,949, 2,054 and 1,884), as R14's ECO had raised 2,475 to
+4,095.
 
 ::
 
@@ -159,21 +178,6 @@ negative slack within 13% of the extraction's, where R14's was a hundredth
 of it, though the worst path still read 0.22 ns worse once extracted.
 These extracted figures come from a database whose route still has 1,884
 markers, so they are not sign-off figures.
-
-Iteration 0 found 5,318 Metal2 shorts against R14's 14,275, and as many
-Metal3 shorts as R14 (6,132 against 6,152): Metal3, the one horizontal
-layer, is now as much the limit as Metal2. After the first iterations the
-counts fell by 1 to 26% an iteration, about as fast as R14's.
-
-The router's report of iteration 10 (the 1,757 markers left by it: 1,155 on
-Metal2, 390 on Metal3, 212 on Metal4) has none left beside the hub's pins,
-where R14 had 503, but 1,549 in x 400 to 500 um, y 150 to 350 um: the
-scalar unit's tables again, 50 um further south than in R14. The padding
-did spread them (at most 40 of their gates in a 25 um square at 52%
-utilization, against 50 at 65% in R14's placement), but the markers stayed
-with them, which points to their wiring, not only their pins, as more than
-the square's tracks carry. The next remedy lies in the tables themselves: a region of
-their own over a wider area, or tables built so that fewer nets cross them.
 
 3. Top
 ======

@@ -17,7 +17,7 @@ standard-cell area without synthesis buffers. From R15 on, the estimates
 before extraction take Metal3's and Metal5's capacitance fitted to the
 kit's extraction and scale every layer by the corner's RC factor, so R15's
 global-route slacks are not comparable with earlier ones (R14's tile read
--0.110 ns on the platform's values and -0.762 ns on the fitted ones).
+-0.126 ns on the platform's values and -0.762 ns on the fitted ones).
 
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 Run   Level and commit               Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow (gcells)  DRC     Area (um2)

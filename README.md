@@ -26,7 +26,7 @@ pass and were not carried to GDS (record `runs/r15_fitted_estimate.rst`):
   capacitance fitted to the kit's extraction (Metal5: 0.218 fF/um against
   the platform's 0.086) and scales each layer by the corner's RC factor.
   On R14's tile the global route now reads -0.762 ns, where R14's
-  extraction read -0.625 ns and the platform's values -0.110 ns. In R15's
+  extraction read -0.625 ns and the platform's values -0.126 ns. In R15's
   tile the global route read TNS -8.687 ns and the extraction -7.722 ns
   (R14: -0.744 against -65.306); after the ECO the tile read -0.275 ns
   (13 endpoints, no slew or capacitance miss) on a route that still has
