@@ -12,6 +12,7 @@
     "rtl/vsp_fp24_round.sv",
     "rtl/vsp_fp24_compare.sv",
     "rtl/vsp_vec_unit.sv",
+    "rtl/vsp_scalar_table_bit.sv",
     "rtl/vsp_scalar_unit.sv",
     "rtl/vsp_regfile.sv",
     "rtl/vsp_operand.sv",

@@ -9,12 +9,16 @@ set block_views    {}
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-set synth_period_ps   7500
-set synth_blackboxes  {}
-set synth_macro_libs  {}
-set synth_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set synth_abc_driver  sg13g2_buf_4
-set synth_abc_load    6.0
+# The scalar unit's table bits are mapped one by one, so that their gates
+# stay beside the register each feeds (run R17).
+set synth_period_ps      7500
+set synth_blackboxes     {}
+set synth_kept_modules   {vsp_scalar_table_bit}
+set synth_kept_delay_ps  1500
+set synth_macro_libs     {}
+set synth_dont_use       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set synth_abc_driver     sg13g2_buf_4
+set synth_abc_load       6.0
 
 # -----------------------------------------------------------------------------
 # Floorplan

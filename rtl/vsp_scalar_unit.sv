@@ -37,6 +37,23 @@ module vsp_scalar_unit
     return steps;
   endfunction
 
+  // Bit b of the first 64 entries, entry j at bit j
+  function automatic logic [63:0] base_bits_of(input table_t entries, input int b);
+    logic [63:0] bits;
+    for (int index = 0; index < 64; index++) begin
+      bits[index] = entries[index][b];
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [63:0] step_bits_of(input steps_t steps, input int b);
+    logic [63:0] bits;
+    for (int index = 0; index < 64; index++) begin
+      bits[index] = steps[index][b];
+    end
+    return bits;
+  endfunction
+
   localparam steps_t STEPS_R  = steps_of(TABLE_R);
   localparam steps_t STEPS_Q0 = steps_of(TABLE_Q0);
   localparam steps_t STEPS_Q1 = steps_of(TABLE_Q1);
@@ -124,33 +141,89 @@ module vsp_scalar_unit
   assign m1_power_integer = m1_power[23:16];
 
   // Segment and position, the EX2 segment kept apart as it settles last
-  logic [6:0]  m1_frac_entry;
-  logic [6:0]  m1_power_entry;
   logic [9:0]  m1_position;
   logic [17:0] m1_base;
   logic [10:0] m1_step;
 
-  assign m1_frac_entry  = {1'b0, m1_frac[15:10]};
-  assign m1_power_entry = {1'b0, m1_power[15:10]};
-  assign m1_position    = (in_op == SOP_EX2) ? m1_power[9:0] : m1_frac[9:0];
+  assign m1_position = (in_op == SOP_EX2) ? m1_power[9:0] : m1_frac[9:0];
+
+  // Each table bit is built apart from the others (vsp_scalar_table_bit),
+  // and the operation selects among the five tables' bits. EX2's segment
+  // settles last, so its table bits feed the selection directly.
+  logic [17:0] m1_base_r;
+  logic [17:0] m1_base_q0;
+  logic [17:0] m1_base_q1;
+  logic [17:0] m1_base_e;
+  logic [17:0] m1_base_g;
+  logic [10:0] m1_step_r;
+  logic [10:0] m1_step_q0;
+  logic [10:0] m1_step_q1;
+  logic [10:0] m1_step_e;
+  logic [10:0] m1_step_g;
+
+  for (genvar b = 0; b < 18; b++) begin : g_base
+    vsp_scalar_table_bit #(.BITS(base_bits_of(TABLE_R, b))) u_r (
+      .entry (m1_frac[15:10]),
+      .value (m1_base_r[b])
+    );
+    vsp_scalar_table_bit #(.BITS(base_bits_of(TABLE_Q0, b))) u_q0 (
+      .entry (m1_frac[15:10]),
+      .value (m1_base_q0[b])
+    );
+    vsp_scalar_table_bit #(.BITS(base_bits_of(TABLE_Q1, b))) u_q1 (
+      .entry (m1_frac[15:10]),
+      .value (m1_base_q1[b])
+    );
+    vsp_scalar_table_bit #(.BITS(base_bits_of(TABLE_E, b))) u_e (
+      .entry (m1_power[15:10]),
+      .value (m1_base_e[b])
+    );
+    vsp_scalar_table_bit #(.BITS(base_bits_of(TABLE_G, b))) u_g (
+      .entry (m1_frac[15:10]),
+      .value (m1_base_g[b])
+    );
+  end
+
+  for (genvar b = 0; b < 11; b++) begin : g_step
+    vsp_scalar_table_bit #(.BITS(step_bits_of(STEPS_R, b))) u_r (
+      .entry (m1_frac[15:10]),
+      .value (m1_step_r[b])
+    );
+    vsp_scalar_table_bit #(.BITS(step_bits_of(STEPS_Q0, b))) u_q0 (
+      .entry (m1_frac[15:10]),
+      .value (m1_step_q0[b])
+    );
+    vsp_scalar_table_bit #(.BITS(step_bits_of(STEPS_Q1, b))) u_q1 (
+      .entry (m1_frac[15:10]),
+      .value (m1_step_q1[b])
+    );
+    vsp_scalar_table_bit #(.BITS(step_bits_of(STEPS_E, b))) u_e (
+      .entry (m1_power[15:10]),
+      .value (m1_step_e[b])
+    );
+    vsp_scalar_table_bit #(.BITS(step_bits_of(STEPS_G, b))) u_g (
+      .entry (m1_frac[15:10]),
+      .value (m1_step_g[b])
+    );
+  end
 
   always_comb begin
     case (in_op)
       SOP_RCP: begin
-        m1_base = TABLE_R[m1_frac_entry];
-        m1_step = STEPS_R[m1_frac[15:10]];
+        m1_base = m1_base_r;
+        m1_step = m1_step_r;
       end
       SOP_RSQ: begin
-        m1_base = m1_exp[0] ? TABLE_Q0[m1_frac_entry] : TABLE_Q1[m1_frac_entry];
-        m1_step = m1_exp[0] ? STEPS_Q0[m1_frac[15:10]] : STEPS_Q1[m1_frac[15:10]];
+        m1_base = m1_exp[0] ? m1_base_q0 : m1_base_q1;
+        m1_step = m1_exp[0] ? m1_step_q0 : m1_step_q1;
       end
       SOP_EX2: begin
-        m1_base = TABLE_E[m1_power_entry];
-        m1_step = STEPS_E[m1_power[15:10]];
+        m1_base = m1_base_e;
+        m1_step = m1_step_e;
       end
       default: begin
-        m1_base = TABLE_G[m1_frac_entry];
-        m1_step = STEPS_G[m1_frac[15:10]];
+        m1_base = m1_base_g;
+        m1_step = m1_step_g;
       end
     endcase
   end

@@ -32,8 +32,22 @@ set slang_args [list --top $design --ignore-assertions]
 foreach module $synth_blackboxes {
   lappend slang_args --blackboxed-module $module
 }
+# A module named in synth_kept_modules is mapped on its own, each instance
+# apart, to the delay target synth_kept_delay_ps, and flattened after
+# mapping: its logic then shares no gate with its neighbours' and can be
+# placed beside the register it feeds.
+if {![info exists synth_kept_modules]} {
+  set synth_kept_modules {}
+}
+if {[llength $synth_kept_modules]} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args -I $::env(RTL_DIR) {*}[lsort [glob $::env(RTL_DIR)/*.sv]]
 hierarchy -check -top $design
+foreach module $synth_kept_modules {
+  select -assert-min 1 "${module}\$*"
+  setattr -mod -set keep_hierarchy 1 "${module}\$*"
+}
 
 # -----------------------------------------------------------------------------
 # Generic synthesis
@@ -47,9 +61,9 @@ chformal -remove
 yosys rename -wire -suffix _reg {t:$_*DFF*} {t:$_*SR*} {t:$_DLATCH*}
 opt -purge
 
-if {[llength [select -list {t:$_DLATCH*}]]} {
-  error "latches in $design"
-}
+# A latch stops the synthesis (select's list is not returned to Tcl, so the
+# selection itself is asserted).
+select -assert-none {t:$_DLATCH*}
 
 # -----------------------------------------------------------------------------
 # Mapping
@@ -64,11 +78,25 @@ puts $file "set_driving_cell $synth_abc_driver"
 puts $file "set_load $synth_abc_load"
 close $file
 
+# The kept modules first, each mapped for delay against its own target
+# ({D} stands for the -D option in the script).
+foreach module $synth_kept_modules {
+  abc -D $synth_kept_delay_ps -constr $constraints -liberty $slow_lib {*}$dont_use \
+    -script "+strash;dch;map {D};topo;stime -c;buffer -c;upsize {D} -c;dnsize {D} -c" \
+    "${module}\$*"
+}
+
 # The delay-oriented script: the default one leaves logic about a nanosecond
-# slower on this kit at the same clock.
+# slower on this kit at the same clock. This script has no {D}, so -D does
+# not reach the mapper here.
 abc -D $synth_period_ps -constr $constraints -liberty $slow_lib {*}$dont_use \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
+if {[llength $synth_kept_modules]} {
+  setattr -mod -unset keep_hierarchy
+  flatten
+  hierarchy -top $design
+}
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
