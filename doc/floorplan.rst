@@ -47,6 +47,11 @@ Tie cells, up to eight loads each           937           6,800
 Area at placement                                         583,100
 ==========================================  ============  ==============
 
+From run R17 the scalar unit's tables are mapped bit by bit (section 2.7):
+the synthesis gives 49,248 cells (622,792 um2), 38,798 of them and
+525,716 um2 without its 10,450 buffers, 15,297 um2 more than above. The
+outline below stays.
+
 At 58% the core needs 1,005,300 um2. With a core width of 818.40 um (the die
 less two sites at each side) that is 1,228.4 um, which the 326 rows of a
 1,232.28 um core round to 57.8%. One row is left free at the south and north
@@ -296,6 +301,22 @@ Metal3 keeps all of its tracks; that global route met setup within
 route with 0.5 on Metal2 and 0.15 on Metal3 in the taller outline ran
 congested in its incremental routes after each repair round, whose detours
 took setup from +0.05 ns to -0.80 ns, so the adjustments above stay.
+R16c's detailed route still kept 2,509 markers after iteration 10, 2,220 of
+them in x 450 to 500 um, where the global route's guides held 2.6 times
+the Metal3 demand of a comparable box on the tables' own nets of 50 to
+200 um: the mapper had shared the tables' terms among all their output
+bits. From run R17 each bit of each table is a module of its own
+(``vsp_scalar_table_bit``), mapped apart and flattened after mapping
+(section 2.1), which costs about 15,000 um2 of cells
+and spreads the guides: no 50 by 100 um box holds more than 1,058 Metal3
+guides, against R16c's 1,486, and the detailed route read 1,090 markers
+after iteration 10 and 651 after iteration 14, against R16c's 2,509 and
+2,128. Those left lie in two places: 392 in the north band (x 250 to
+400 um, y 1,000 to 1,200 um), on the instruction queue's entry words and
+the decode they feed to the sequencer's issue registers, and 252 in
+column ``s`` (x 300 to 360 um, y 440 to 700 um), on the logic of the
+tables' base bits and of the vector unit's exponent and alignment
+registers of component ``y`` beside them.
 A detailed route ends at its 14th iteration at the latest, with its markers
 reported, and the database of its first pass is kept before the antenna
 rounds. A first pass that ends with markers gets no antenna round, since

@@ -79,7 +79,7 @@ R15c  ``vsp_top``, 0.1 on Metal3     global     -2.207    -49.259   0.050      7
       and Metal4                     route
 R15b  ``vsp_top``, 822c529           global     -0.203    -6.727    0.026      0                  --      --
                                      route
-R16   ``vsp_tile``, six sites of    global     -7.721    -1034.4   -0.269     1                  --      --
+R16   ``vsp_tile``, six sites of     global     -7.721    -1034.4   -0.269     1                  --      --
       padding (dfc1466)              route,
                                      stopped
 R16b  ``vsp_tile``, Metal3 0.0       global     -1.713    -600.571  --         --                 --      --
@@ -91,6 +91,18 @@ R16c  ``vsp_tile``, 2438f3f          detailed   --        --        --         -
                                      route
 R16   ``vsp_top``, 5b79467           global     -0.215    -4.081    0.050      0                  --      --
                                      route
+R16   ``vsp_top``, 5b79467           detailed   --        --        --         --                 0       --
+                                     route
+R16   ``vsp_top``, 5b79467           ECO and    -0.134    -0.216    0.027      --                 0       --
+                                     final
+R17   ``vsp_tile``, table bits       synthesis  --        --        --         --                 --      525,716
+      apart (f47eeef)
+R17   ``vsp_tile``, f47eeef          global     -0.411    -10.737   0.050      0                  --      --
+                                     route
+R17   ``vsp_tile``, f47eeef          detailed   --        --        --         --                 651     --
+                                     route
+R17   ``vsp_tile``, f47eeef          ECO and    -0.530    -16.560   0.051      --                 900     --
+                                     final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -117,4 +129,5 @@ R13  ``r13_top_route.rst``
 R14  ``r14_taller_tile.rst``
 R15  ``r15_fitted_estimate.rst``
 R16  ``r16_tile_density_top_gap.rst``
+R17  ``r17_table_bits.rst`` (and R16's top)
 ===  ============================================

@@ -10,210 +10,163 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top GDS, run R14](runs/images/vsp_top_final.png)
+![Top GDS, run R16 with the tile of run R17](runs/images/vsp_top_final.png)
 
 The design is **not signed off**. Both levels go through the whole flow
-to GDS (run R14), dirty: the tile's detailed route ends after eight
-iterations with 2,475 router markers (4,095 after its ECO), which the
-tile's DRC and LVS show as shorts, and both levels miss setup at the slow
-corner. The databases, GDS, views and sign-off figures below are R14's.
+to GDS and through `signoff run`, dirty. The tile (run R17) ends its
+detailed route after iteration 14 with 651 router markers (900 after its
+ECO), which its DRC (156 results) and LVS (111 shorts) show, and misses
+setup by 0.524 ns at the slow corner; the top (run R16, on R17's tile
+views) routes without a marker or antenna miss and misses setup by
+0.168 ns on 8 endpoints. The databases, GDS and views below are these,
+and `signoff/pending` lists every miss with its figure.
 
-Runs R15 and R16 changed the flow for the causes that R14 showed and took
-both levels again to their detailed routes; neither was carried to GDS
-within these passes (records `runs/r15_fitted_estimate.rst` and
-`runs/r16_tile_density_top_gap.rst`):
+Runs R15 to R17 changed the flow and the RTL for the causes that R14
+showed (records `runs/r15_fitted_estimate.rst`,
+`runs/r16_tile_density_top_gap.rst` and `runs/r17_table_bits.rst`):
 
 - The wire estimate before extraction takes Metal3's and Metal5's
-  capacitance fitted to the kit's extraction (Metal5: 0.218 fF/um against
-  the platform's 0.086) and scales each layer by the corner's RC factor
-  (R15). On R14's tile the global route now reads -0.762 ns, where R14's
-  extraction read -0.625 ns and the platform's values -0.126 ns.
-- Top: a buffer beside each SRAM's clock pin and a global-route overflow
-  check that sees the incremental routes (R15); the top of row 3's centre
-  gap left free for the north edge's port buffers, which had crowded one
-  square below the row where R15b's detailed route stalled at 185
-  markers, and Metal3 at no global-route adjustment (R16). R16's global
-  route ended at -0.215 ns (TNS -4.081), hold met, no overflow, and its
-  detailed route's first pass ended with no marker after iteration 13,
-  and so did its first two antenna rounds (171 antenna nets and 297
-  diodes, then 25 and 40); the third (4 nets, 6 diodes) was still routing
-  when this pass was landed.
-- Tile: the strip of the scalar unit's tables, about 1,640 small gates,
-  held 918 of R14's 2,475 route markers and 852 of the 939 left after
-  R15's iteration 14. Wider padding (six sites), a fence region, a partial
-  placement blockage and routability-driven placement were tried (R16):
-  none spread the gates without long wires or a denser square elsewhere.
-  A density target of 0.58 with Metal3 at no adjustment (R16c) gave the
-  best global route yet, -0.021 ns with hold met and no overflow, but its
-  detailed route kept more markers than R15's at each iteration (2,509
-  after iteration 10 against 1,757; 2,128 after iteration 14, where the
-  stage ends, against 939), 2,220 of iteration 10's in x 450 to 500 um at
-  the east edge of column `s`, among small gates at only 50% cell density
-  there. In its densest 50 by 100 um box 125 nets span the box from west
-  to east (99 without a pin in it) and 145 lie wholly inside, against 101
-  and 115 in a box of column `y` at the same height; its cells are the
-  two-input AOI, OAI, NOR and NAND gates whose abutting Metal2 pins R8's
-  route shorted. The global route's guides show the load: 2.6 times the
-  Metal3 guides of the column-`y` box, mostly on nets of 50 to 200 um,
-  the tables' own wiring across their cluster. The remedy is not yet
-  found.
-- Block abstracts obstruct their whole outline on each layer (R15).
+  capacitance fitted to the kit's extraction and scales each layer by the
+  corner's RC factor (R15).
+- Top: a buffer beside each SRAM's clock pin, a global-route overflow
+  check that sees the incremental routes (R15), the top of row 3's centre
+  gap left free for the north edge's port buffers, and Metal3 at no
+  global-route adjustment (R16). R16's detailed route ended with no
+  marker after three antenna rounds (171, 25 and 4 nets), and its ECO and
+  finishing stages left -0.134 ns (flow) with hold met.
+- Tile: the scalar unit's tables, about 1,640 gates whose terms the
+  mapper shared among all 145 table bits, held most of the markers of
+  R14 to R16c in one strip of column `s`, where the global route's guides
+  put 2.6 times the Metal3 demand of a comparable box. From R17 each bit
+  of each table is a module of its own (`vsp_scalar_table_bit`), mapped
+  apart and flattened after mapping: no 50 by 100 um box holds more than
+  1,058 Metal3 guides (1,486 in R16c), and the route ends with 651 markers
+  after iteration 14 (2,128 in R16c, 939 in R15). The rest lie on the
+  instruction queue's entry words in the north band and beside the
+  tables in column `s`.
 
 ## RTL freeze
 
-The RTL is frozen at the content it has had since commit b901696. The
-first full pass through the flow called for no RTL change: the top's
+The RTL is frozen at the content of commit f47eeef. That commit's change,
+the scalar tables built one bit at a time, had its reason in the R16
+record: the tile's route markers lay among the tables' shared gates. The
+function is unchanged (bench, coverage, mutants and gate-level simulation
+pass). The first full pass called for no other RTL change: the top's
 overflow was cured by its floorplan and by buffers at the macro rows' gaps
-(run R9), and the shared store write bus that was considered was not needed.
-A later RTL change needs a reason from a report, a review finding or a
-failing test.
+(run R9). A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. Run R14 was made with the flow of commit
-1018e82 for the tile up to its global route, 79064fc for its detailed
-route and 5efe4f7 for its ECO, finishing stage and GDS, and with that of
-commit ed0b736 for the top up to its detailed route and 5efe4f7 for its
-ECO and finishing stages, on the tile's final views. The sign-off figures come from
-`signoff run --record` of both levels on those databases (configuration
-of commit 7c8baf5), which had not finished when that pass was landed; the
-top's DRC, drop, RTL and mutant checks were run again on the same
-databases in the next pass (`--only drc,ir,rtl,mutants`, same
-configuration). Run R15 was made with the flow of commit c3e4fa8 for the
-tile and 822c529 for the top; its figures are those of the global routes,
-the router's markers and the tile's ECO and finishing stages on a copy of
-its routed database, marked R15. Run R16 was made with the flow of
-commit 5b79467 for the top (its floorplan from cfa72fc), on R14's final
-tile views written with whole-outline obstructions, and of commit 2438f3f
-for the tile (R16c; its global route was made from the same settings given
-as an extra settings file); its figures are those of the global routes and
-the router's markers, marked R16 or R16c. The mutant figures come
-from the sign-off runs of an earlier pass (run R13, same RTL and
-benches). CI (`bash .ci/run`) passed on a clean clone of commit dae34c1
-with an empty HOME, in 581 seconds beside the runs of R16; later commits
-change only text.
+table is `runs/runs.rst`. The landed databases are run R17's tile, made
+with the flow and RTL of commit f47eeef from synthesis to GDS and views,
+and run R16's top, made with the flow of commit 5b79467 (its floorplan
+from cfa72fc) on R14's final tile views with whole-outline obstructions,
+to its ECO, finishing stage and views; the top's GDS and views were then
+made again on R17's tile GDS and views (the tile's abstract is the same
+file). The sign-off figures come from `signoff run --record` of both
+levels on those databases (configuration of commit f47eeef), run without
+the DRC, and from a DRC run of each level apart (`--only drc`); the top's
+DRC ran on R16's GDS with R14's tile inside. The own scripts ran on the
+same databases (`make own-checks`). CI (`bash .ci/run`) is run on a clean clone before each landing; its last result is given at the end of the Status section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | `--only coverage` |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R13 sign-off run |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R13 sign-off run |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.126 ns (TNS -0.744) after the antenna diodes, hold +0.051 ns, on the platform's wire values; -0.612 ns (TNS -8.687, 27 endpoints into the scalar unit's base and step registers) on the fitted estimate (R15); -0.021 ns (1 endpoint), hold met, on the fitted estimate (R16c) | R14, R15, R16c |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns after the antenna diodes, hold -0.147 ns fast, on the platform's wire values (R14); -0.203 ns (TNS -6.727), hold met, on the fitted estimate (R15b); -0.215 ns (TNS -4.081, 51 endpoints), hold met (R16) | R14, R15b, R16, open |
-| Global route overflow | none | 0 at both levels as counted then, but the incremental routes were not counted (R14's top warned of congestion twice); R15: tile 1 gcell in an incremental route, top 0 (R15b); R16: 0 at both levels in every route (tile R16c) | R14, R15, R16 |
-| Tile detailed route | no marker | 2,475 markers after eight iterations, 4,095 after the ECO's two; most at the boundary of columns s and z and beside the hub's pins (R14); 2,341 after iteration 8 and 939 after iteration 14, 852 of them in the scalar unit's tables; 35 antenna nets (R15, not carried to GDS); 2,509 after iteration 10 (2,220 of them in x 450 to 500 um) and 2,128 after iteration 14; 33 antenna nets (R16c, not carried to GDS) | R14, R15, R16c, open |
-| Top detailed route | no marker | 0 markers, no antenna miss after two rounds (R14); 185 markers after 13 iterations in one square of the register port's pin buffers, stopped (R15b); first pass with no marker after iteration 13, and two antenna rounds routed clean; the third still routing at landing (R16) | R14, R15b, R16 |
-| Tile slack, extracted at maximum RC | no negative slack | setup -0.496 ns (flow), -0.493 ns (sign-off, func slow); hold met (R14); setup -0.275 ns (flow, 13 endpoints), hold met, on R15's ECO of a route with 1,884 markers (R15) | R14, R15, open |
-| Top slack, extracted at maximum RC | no negative slack | setup -0.717 ns (flow), -0.761 ns (sign-off, func slow), -0.010 ns in shift and capture; hold -0.006 ns fast (sign-off, two tile inputs) | R14, open |
-| Top and tile registers clocked together | within 300 ps | tile means within -0.021 to +0.282 ns of the top's (clock tree); flat timing 1.112 ns worst pair at slow (fetch capture registers behind far clock gates) (R14); tile means within -0.136 to +0.085 ns at slow at R15's clock tree | R14, R15, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.68% VDD, 0.37% VSS; top's own 0.77% VDD, 0.64% VSS; 1.45% at the tile's cells; sign-off's drop check passes at both levels (top: 0.17% of VDD, 0.16% of VSS, the tile's power taken from its Liberty only) | own script and sign-off on R14, estimates |
-| DRC, LVS | clean | tile: 260 LVS shorts and 550 DRC results (M2.b 485, M3.b 43, M4.b 11, M2.a 10, V2.b 1), all from the route markers; top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; the top's DRC not finished in two runs | R14, open |
-| Antennas | clean | tile: 49 nets (no antenna round after a route with markers); top: none | R14, open |
-| Tile size | about 18,000 cells (estimate) | 36,880 cells without buffers, 45,606 at global route | R3, R14 |
-| Top's own size | about 11,000 cells (estimate) | 16,750 cells at global route | R14 |
-| Utilization, tile | 58% start | 55.5% placed, 60.6% at global route (taller outline) | R14 |
-| Utilization, top | 52% start | 47.9% placed, 50.8% at global route | R14 |
-| Channels between tiles | at most 30 um | 29.76 um | R14 |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | `--only coverage`, R17 |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R17 sign-off run of the top |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30 (one by a hang), 16 of 20 | R17 sign-off run of the tile |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.411 ns (TNS -10.737, 54 endpoints), hold met, on the fitted estimate (R17); -0.021 ns with the shared tables (R16c) | R17, R16c, open |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.215 ns (TNS -4.081, 51 endpoints), hold met, on the fitted estimate | R16, open |
+| Global route overflow | none | 0 at both levels in every route | R16, R17 |
+| Tile detailed route | no marker | 651 markers after iteration 14, 900 after the ECO; 50 antenna nets (no antenna round after a route with markers) | R17, open |
+| Top detailed route | no marker | 0 markers; 171, 25 and 4 antenna nets repaired in three rounds, none left | R16 |
+| Tile slack, extracted at maximum RC | no negative slack | setup -0.530 ns (flow), -0.524 ns (sign-off, func slow, 91 endpoints, worst from the instruction queue's head pointer); hold met | R17, open |
+| Top slack, extracted at maximum RC | no negative slack | setup -0.134 ns (flow), -0.168 ns (sign-off, func slow, 8 endpoints); shift, capture and hold met | R16, open |
+| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.478 ns at slow, 0.227 ns at fast | R16 and R17, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.71% VDD, 0.38% VSS; top's own 0.86% VDD, 0.72% VSS; 1.58% VDD and 1.10% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates |
+| DRC, LVS | clean | tile: 111 LVS shorts and 156 DRC results (M2.b 144, M3.b 5, M4.b 3, M2.a 4), all from the route markers (R17); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC on R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished | R17, R16, open |
+| Antennas | clean | tile: 50 nets; top: none | R17, R16, open |
+| Netlist against RTL | equal | top passes; tile: 220 registers of the vector unit differ in the check, which the same RTL synthesized without kept modules passes (see `signoff/pending`) | R17, open |
+| Tile size | about 18,000 cells (estimate) | 38,798 cells without buffers, 48,206 at global route | R17 |
+| Top's own size | about 11,000 cells (estimate) | 16,274 cells at global route | R16 |
+| Utilization, tile | 58% start | 57.4% placed, 63.1% at global route | R17 |
+| Utilization, top | 52% start | 48.1% placed, 50.4% at global route | R16 |
+| Channels between tiles | at most 30 um | 29.76 um | R16 |
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
 fast one by 0.88, as sign-off times them at maximum and minimum RC; the
-tile's flow figure (-0.496 ns) and sign-off's (-0.493 ns) agree within
-3 ps.
+tile's flow figure (-0.530 ns) and sign-off's (-0.524 ns) agree within
+6 ps.
 
 ## Die outline
 
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
-| `vsp_tile` | 820.32 | 1,391.04 | 55.5% placed, 60.6% at global route (R14); 67.2% at global route in the first outline of 1,239.84 um (R12) |
-| `vsp_top` | 3,370.56 | 2,114.62 | 47.9% placed, 50.8% at global route (R14), counted outside the tile row |
+| `vsp_tile` | 820.32 | 1,391.04 | 57.4% placed, 63.1% at global route (R17); 55.8% and 61.0% with the shared tables (R16c) |
+| `vsp_top` | 3,370.56 | 2,114.62 | 48.1% placed, 50.4% at global route (R16), counted outside the tile row |
 
 ## Status
 
 Closed:
 - Specification, interface, review table, floorplan derivation and
   verification document (`doc/`).
-- RTL of every unit at full size, frozen.
-- Reference model and self-checking testbench, 12 runs, all passing, with
+- RTL of every unit at full size, frozen (commit f47eeef).
+- Reference model and self-checking testbench, all runs passing, with
   100% line and branch coverage at both levels.
-- Both levels through the whole flow to GDS and hand-off views (run R14):
-  synthesis, scan, power grid, placement with a buffer on every port,
-  clock trees (the top's accounts for the tiles' insertion delay and splits
-  any tree buffer with more than eight loads), global routes without
-  overflow, detailed routes, ECO on extraction scaled to sign-off's RC
-  corners, fill, GDS, and the views (the tile's abstract and Liberty one
-  corner a session; the top's GDS, abstract, Liberty, netlist, SPEF and
-  SDC).
-- The top's detailed route: no marker and no antenna miss.
-- Sign-off checks passed on R14 so far: at both levels lock, design, size,
-  structure, equiv, placement, grid, crossings, parasitics, corners,
-  bench, coverage, clocks, power, sdc, constrained and exceptions; at the
-  top also antenna, routing, gatesim, rtl and drop (ir, 0.17% of VDD at
-  worst, with the tile's power from its Liberty only); at the tile macros,
-  mutants, gatesim, drop (ir) and rtl. The register port's
-  clock-domain crossings are listed with their schemes, and func holds
-  `test_mode` at 0.
-- The wire estimate before extraction fitted to the kit's extraction per
-  layer and scaled by corner; a buffer beside each SRAM's clock pin; a
-  global-route stage that counts the overflow of its incremental and
-  antenna routes; block abstracts that obstruct their whole outline
-  (flow of R15).
+- Both levels through the whole flow to GDS and hand-off views: synthesis,
+  scan, power grid, placement with a buffer on every port, clock trees
+  (the top's accounts for the tiles' insertion delay), global routes
+  without overflow, detailed routes, antenna rounds where the route is
+  clean, ECO on extraction scaled to sign-off's RC corners, fill, GDS,
+  and the views (the tile's abstract and a Liberty view for each corner,
+  each written in a run of its own; the top's GDS, abstract, Liberty,
+  netlist, SPEF and SDC).
+- The top's detailed route: no marker and no antenna miss (R16).
+- Sign-off checks passed: at both levels design, size, structure, equiv,
+  placement, grid, crossings, parasitics, corners, bench, coverage,
+  mutants, gatesim, power, drop (ir), sdc, constrained and exceptions; at
+  the top also macros, antenna, routing and rtl; at the tile clocks.
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
   checks (`make own-checks`, `make own-cases`, `make xprop`,
-  `make xprop-cases`).
+  `make xprop-cases`). On the landed databases the drop, scan shift,
+  floorplan and slice checks pass.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The tile's detailed route ends with markers: R14's after eight
-  iterations with 2,475 (4,095 after its ECO), so its DRC and LVS fail
-  (260 shorts) and it got no antenna round (49 antenna nets). R15 left
-  939 after iteration 14, 852 of them among the scalar unit's tables; R16c
-  (density 0.58) left 2,128 after iteration 14, and 2,220 of iteration
-  10's 2,509 lay in the same strip at the east edge of column `s`, where
-  the global route's guides put 2.6 times the Metal3 demand of a
-  comparable box, on the tables' own nets of 50 to 200 um. Neither route
-  was carried to GDS. Next: tables whose
-  wiring stays local (built bit by bit from a shared decoded address, for
-  example), an RTL change for which the R16 record is the reason.
-- Setup at the slow corner on R14's databases: tile -0.493 ns, top
-  -0.761 ns (sign-off), with 45 slew and 25 capacitance misses at the top
-  and hold -0.006 ns on two tile inputs. R15 found the cause of the top's
-  estimate error (Metal5's capacitance) and fitted the estimate; on it the
-  tile's global route reads -0.612 ns, on paths into the scalar unit's
-  base and step registers through the tables, about 30 gates deep.
-- The top's R16 detailed route ended its first pass without a marker;
-  its antenna rounds, ECO, GDS and sign-off on the whole-outline abstract
-  (which should clear the macros check) were not finished when this pass
-  was landed, so the top's landed database is still R14's.
-- Flat timing: register skew across the levels 1.112 ns on R14 (fetch
-  capture registers behind clock gates far from their tree nets). At R15's
-  clock tree the top's gated subtrees lay within -0.185 to +0.172 ns of the
-  top's mean on placement parasitics, so the skew grows after routing.
-- The top's DRC did not finish in two runs on R14's databases (more than
-  2.6 hours, then more than 1.5 hours on four cores, with four copies of
-  the tile's GDS in the stream), and the top's mutant check, queued behind
-  it, did not run; its figures come from R13. A third run of the DRC alone
-  (three cores) ran through R16's pass: three of its six rule decks found
-  no violation (67 to 97 minutes each), and two were still running after
-  almost five hours when this pass was landed. The top's LVS passes 12 of
-  13 items; the tile inside it cannot be shown clean until the tile is
-  signed off. The tile's whole run finished with
-  all its misses in the pending list. The tile's sign-off drop check and
-  the own drop estimate meet every limit, and the own scan shift passes
-  through every chain of both routed netlists.
-- The tile's slice check fails on R14's final database on two flip-flops
-  moved up to 24 um out of the control band by a legalization during
-  repair; R15's databases keep every flip-flop in its region through the
-  global route.
+- The tile's detailed route ends with 651 markers (900 after the ECO),
+  392 of them on the instruction queue's entry words and the decode
+  logic they feed in the north band, 252 in column `s` beside the table
+  bits; hence its routing, DRC, LVS and antenna misses, and the top's
+  LVS and levels items, which wait on the tile.
+- Setup at the slow corner: tile -0.524 ns (91 endpoints), top -0.168 ns
+  (8 endpoints, the constant arbiter's owed-identifier registers).
+- The tile's RTL check: 220 registers of the vector unit differ, and the
+  RTL's four `m2_sum` pairs of low bits find no partner, in the netlist of
+  R17's synthesis, which reads the RTL with its hierarchy kept for the
+  table bits. The same RTL synthesized without kept modules passes the
+  check, and the equivalence check finds R17's final netlist equal to
+  that netlist in every register but the 29 table registers, which that
+  netlist retimes into the table bits; the cause is not yet found.
+- At the top one clock pin's slew at the typical corner (182.84 ps
+  against 150), one SRAM pin's slew (0.612 ns against 0.595) and one its
+  load (64.76 fF against 64).
+- Flat timing: register skew across the levels 0.478 ns at slow.
+- The top's DRC on R16's GDS: three of the four decks found nothing
+  outside the tile copies; the maximal deck ran for more than four hours
+  and had not finished at landing; the top's GDS with R17's tile was not
+  checked.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows.
+
+CI: not yet run on this pass's commits.
 
 ## Use
 
