@@ -66,7 +66,11 @@ and run R16's top, made with the flow of commit 5b79467 (its floorplan
 from cfa72fc) on R14's final tile views with whole-outline obstructions,
 to its ECO, finishing stage and views; the top's GDS and views were then
 made again on R17's tile GDS and views (the tile's abstract is the same
-file). The sign-off figures come from `signoff run --record` of both
+file), by the stream and view scripts run directly, since `make` would
+have rebuilt the top from its floorplan on the changed tile Liberty. At
+the top, the flow of f47eeef differs from 5b79467 only in the synthesis
+script's latch check and its kept-module setting, which the top leaves
+empty. The sign-off figures come from `signoff run --record` of both
 levels on those databases (configuration of commit f47eeef), run without
 the DRC, and from a DRC run of each level apart (`--only drc`); the top's
 DRC ran on R16's GDS with R14's tile inside. The own scripts ran on the
