@@ -235,9 +235,13 @@ What follows:
 - The tile's route: the 392 markers in the north band lie on the
   instruction queue's entry words and the decode logic behind them, a
   square that held few markers before the table bits took some 15,000
-  um2 more of the tile; the 252 in column ``s`` lie among the table bits
-  and the vector unit's component ``y``. Both are placement density
-  questions to read on R17's congestion before the next route.
+  um2 more of the tile. At the global route that box (x 250 to 400 um,
+  y 1,000 to 1,200 um) held 1,178 cells at 71% cell density and 3,582
+  Metal3 guides, against R16c's 1,028 cells, 63% and 3,010: the placer
+  packed the band tighter. The 252 in column ``s`` lie among the table
+  bits and the vector unit's component ``y``, in a box of 56% cell
+  density whose Metal3 guides rose from 2,532 to 2,982. Both are
+  placement density questions for the next global placement.
 - Keep the table bits apart without reading the whole RTL with its
   hierarchy kept (for example by synthesizing the table bits alone and
   reading them as cells), so that the RTL check runs on the same
