@@ -212,9 +212,16 @@ R17's final netlist against that netlist finds every register equal but
 the 29 table registers, which that synthesis retimes into the table bits
 (``u_scalar.g_base[0].u_g.value_reg`` and so on). So the netlists agree in
 the vector unit while the check matches one of them to the RTL and not
-the other; the reading of the whole RTL with its hierarchy kept is the
-only difference between them there. The cause is not yet found; the
-row stays in the pending list as a miss.
+the other. The reading of the whole RTL with its hierarchy kept is not
+the cause: a third synthesis that reads the RTL as before, with the
+table bit left as a black box and read on its own (each instance then
+derived, mapped apart and flattened as in R17; its generic logic proved
+equal to the plain reading of the scalar unit by Yosys's ``equiv_simple``
+and ``equiv_induct``), fails the check in the same 220 registers. What
+the three netlists share in the vector unit, and why the check matches
+only one of them, is not yet found; the row stays in the pending list as
+a miss, not as a fault of the check, since the check's own reasons for
+the mismatch were not read to the end.
 
 The own scripts on the landed databases (R16's top, R17's tile):
 
@@ -242,11 +249,10 @@ What follows:
   bits and the vector unit's component ``y``, in a box of 56% cell
   density whose Metal3 guides rose from 2,532 to 2,982. Both are
   placement density questions for the next global placement.
-- Keep the table bits apart without reading the whole RTL with its
-  hierarchy kept (for example by synthesizing the table bits alone and
-  reading them as cells), so that the RTL check runs on the same
-  elaboration as before; or find why the check does not match the vector
-  unit's registers in R17's netlist.
+- Find why the RTL check does not match the vector unit's registers in
+  the netlists whose table bits are mapped apart, while it matches them
+  in the netlist mapped whole (the check's points list, the four
+  ``m2_sum`` pairs of low bits and the product adder behind them).
 - Timing: the tile's worst paths moved to the instruction queue's head
   pointer (-0.524 ns); the EX2 segment path through the table bits read
   -0.411 ns at the global route.

@@ -151,11 +151,13 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   (8 endpoints, the constant arbiter's owed-identifier registers).
 - The tile's RTL check: 220 registers of the vector unit differ, and the
   RTL's four `m2_sum` pairs of low bits find no partner, in the netlist of
-  R17's synthesis, which reads the RTL with its hierarchy kept for the
-  table bits. The same RTL synthesized without kept modules passes the
-  check, and the equivalence check finds R17's final netlist equal to
-  that netlist in every register but the 29 table registers, which that
-  netlist retimes into the table bits; the cause is not yet found.
+  R17's synthesis, whose table bits are mapped apart. The same RTL
+  synthesized without kept modules passes the check, and the equivalence
+  check finds R17's final netlist equal to that netlist in every register
+  but the 29 table registers, which that netlist retimes into the table
+  bits; a synthesis that keeps the table bits apart without reading the
+  whole RTL with its hierarchy kept fails as R17 does. The cause is not
+  yet found.
 - At the top one clock pin's slew at the typical corner (182.84 ps
   against 150), one SRAM pin's slew (0.612 ns against 0.595) and one its
   load (64.76 fF against 64).
