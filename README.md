@@ -172,7 +172,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows.
 
-CI (`bash .ci/run`) passed on a clean clone of commit b7df14d with an empty HOME, in 560 seconds, beside the sign-off runs of R17; later commits change only text.
+CI (`bash .ci/run`) passed on clean clones of commits b7df14d and 9e1196b with an empty HOME, in 560 seconds each; later commits change only text.
 
 ## Use
 
