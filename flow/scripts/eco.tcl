@@ -107,8 +107,13 @@ report_closing eco_before extracted
 # clock pin lies farther than eco_clock_sink_distance (um) from its net's
 # driver gets a buffer of its own beside it. Clock gates and macros are
 # left alone, since a buffer ahead of them would delay a whole branch.
-# With insert 0 the registers are only counted.
-proc buffer_far_clock_sinks {distance master {insert 1}} {
+# A register whose clock slew at the slow corner exceeds slew (ns) gets one
+# too: at the top of run R16, u_hub.load_id[8]_reg sat 350 um from its
+# level-4 tree buffer and read 0.321 ns there and 0.183 ns at sign-off's
+# typical corner (the limit is 0.150), while the next register read 0.193 ns
+# at slow and passed at typical. With insert 0 the registers are only
+# counted.
+proc buffer_far_clock_sinks {distance master {insert 1} {slew 1e9}} {
   set block [ord::get_db_block]
   set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
   set count 0
@@ -140,7 +145,8 @@ proc buffer_far_clock_sinks {distance master {insert 1}} {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($x - $x0) + abs($y - $y0) <= $limit} {
+      if {abs($x - $x0) + abs($y - $y0) <= $limit
+          && [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max] <= $slew} {
         continue
       }
       incr count
@@ -162,6 +168,177 @@ proc buffer_far_clock_sinks {distance master {insert 1}} {
   }
   return $count
 }
+# A scan link that runs far from its driver loads the driver's functional
+# path with the whole wire: at the top of run R16, u_const_arbiter.owed_id[10]
+# drove 0.56 pF, 0.55 pF of it the wire to u_const_arbiter.older[9]'s scan
+# input 630 um away, and its path to owed_id[12] missed setup by 0.168 ns at
+# sign-off. Each scan input farther than eco_scan_link_distance (um) from its
+# net's driver, on a net that has functional loads as well, is moved to a
+# buffer of its own beside the driver, so that the functional loads see only
+# the buffer's input. Only drivers whose setup slack at the slow corner is
+# below slack (ns) are taken, so that the ECO reroutes few nets. With
+# insert 0 the links are only counted.
+proc buffer_long_scan_links {distance slack master {insert 1}} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set limit [expr {$distance * $unit}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[[$iterm getMTerm] getName] eq "SCD" && abs($x - $x0) + abs($y - $y0) > $limit} {
+        lappend far $iterm
+      } else {
+        incr others
+      }
+    }
+    incr others [llength [$net getBTerms]]
+    if {![llength $far] || !$others} {
+      continue
+    }
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $driver_pin slack_max] >= $slack} {
+      continue
+    }
+    incr count
+    if {!$insert} {
+      continue
+    }
+    set name scanbuf_$count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $x0 $y0
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set link [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $link
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $link
+    }
+    puts "eco: $name on [$net getName], [llength $far] scan inputs moved"
+  }
+  return $count
+}
+
+# Macro pins near their Liberty limits. Sign-off's extraction reads more
+# than the flow's: at the top of run R16 an SRAM's A_DOUT[26] drove 64.76 fF
+# at sign-off (limit 64) and about 57 fF in the flow, and its A_MEN saw a
+# 0.612 ns slew (limit 0.595). An input pin whose slew exceeds
+# eco_macro_pin_slew (ns) gets its net's driver one size up; an output pin
+# whose net exceeds eco_macro_pin_load (pF) gets the buffers and inverters
+# among its loads one size down. With resize 0 the pins are only counted.
+proc next_size {master step} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells ${base}_*] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other] && $name ni $::synth_dont_use} {
+      lappend sizes $other
+    }
+  }
+  set sizes [lsort -integer -unique $sizes]
+  set index [expr {[lsearch $sizes $size] + $step}]
+  if {$index < 0 || $index >= [llength $sizes]} {
+    return ""
+  }
+  return ${base}_[lindex $sizes $index]
+}
+
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $text -> low high]} {
+    error "no capacitance in the report of net [get_full_name $net]"
+  }
+  return $high
+}
+
+proc size_macro_pin_nets {slew_limit load_limit {resize 1}} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set changes {}
+      if {[$iterm isInputSignal]} {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $slew_limit} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend changes [$other getInst] 1
+          }
+        }
+        set what "slew $slew ns"
+      } elseif {[$iterm isOutputSignal]} {
+        set load [net_load [get_nets -of_objects $pin]]
+        if {$load <= $load_limit} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set kind [[$other getInst] getMaster]
+          if {[$other isInputSignal] && [regexp {_(buf|inv)_} [$kind getName]]} {
+            lappend changes [$other getInst] -1
+          }
+        }
+        set what "load $load pF"
+      } else {
+        continue
+      }
+      incr count
+      foreach {cell step} $changes {
+        set master [[$cell getMaster] getName]
+        set other [next_size $master $step]
+        if {$other eq ""} {
+          puts "eco: [get_full_name $pin] ($what): no other size for [$cell getName] ($master)"
+          continue
+        }
+        if {$resize} {
+          replace_cell [$cell getName] $other
+        }
+        puts "eco: [get_full_name $pin] ($what): [$cell getName] $master to $other"
+      }
+    }
+  }
+  return $count
+}
+
+if {![info exists eco_clock_sink_slew]} {
+  set eco_clock_sink_slew 1e9
+}
 set failing 0
 foreach corner $closing_corners {
   set scene [sta::find_scene $corner]
@@ -172,7 +349,13 @@ foreach corner $closing_corners {
   }
 }
 if {[info exists eco_clock_sink_distance]} {
-  incr failing [buffer_far_clock_sinks $eco_clock_sink_distance "" 0]
+  incr failing [buffer_far_clock_sinks $eco_clock_sink_distance "" 0 $eco_clock_sink_slew]
+}
+if {[info exists eco_scan_link_distance]} {
+  incr failing [buffer_long_scan_links $eco_scan_link_distance $eco_scan_link_slack "" 0]
+}
+if {[info exists eco_macro_pin_slew]} {
+  incr failing [size_macro_pin_nets $eco_macro_pin_slew $eco_macro_pin_load 0]
 }
 if {!$failing} {
   puts "eco: nothing to repair"
@@ -215,7 +398,17 @@ set before [snapshot]
 set held [release_slices]
 
 if {[info exists eco_clock_sink_distance]} {
-  buffer_far_clock_sinks $eco_clock_sink_distance [lindex $cts_buffers 0]
+  buffer_far_clock_sinks $eco_clock_sink_distance [lindex $cts_buffers 0] 1 $eco_clock_sink_slew
+  estimate_parasitics -placement
+  read_extracted
+}
+if {[info exists eco_scan_link_distance]} {
+  buffer_long_scan_links $eco_scan_link_distance $eco_scan_link_slack $eco_scan_link_buffer
+  estimate_parasitics -placement
+  read_extracted
+}
+if {[info exists eco_macro_pin_slew]} {
+  size_macro_pin_nets $eco_macro_pin_slew $eco_macro_pin_load
   estimate_parasitics -placement
   read_extracted
 }
