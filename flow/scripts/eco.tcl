@@ -397,6 +397,11 @@ set block [ord::get_db_block]
 set before [snapshot]
 set held [release_slices]
 
+# The incremental global route follows the nets that change from here on:
+# nets made before it starts are left without guides or wires (run R19's
+# first top ECO left four scan-link nets unrouted).
+global_route -start_incremental
+
 if {[info exists eco_clock_sink_distance]} {
   buffer_far_clock_sinks $eco_clock_sink_distance [lindex $cts_buffers 0] 1 $eco_clock_sink_slew
   estimate_parasitics -placement
@@ -422,7 +427,6 @@ if {[info exists eco_macro_pin_slew]} {
 # are left to the placement and route stages. Nets that the repair changes
 # are estimated from their placement, and the extracted parasitics are read
 # again over the estimate of the others.
-global_route -start_incremental
 estimate_parasitics -placement
 read_extracted
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
