@@ -95,7 +95,7 @@ $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/9_route.sum
 # Slack that routing lost is repaired on the extracted database, and only
 # the nets that the repair touched are routed again.
 $$($(1)_DIR)/10_eco.sum: $$($(1)_DIR)/9_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/closure.tcl $$($(1)_COMMON) FORCE
-	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) "flow/$(1).tcl:Synthesis,Floorplan,Clock tree,Routing"
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) "flow/$(1).tcl:Synthesis,Floorplan,Clock tree,Routing,ECO"
 $$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/10_eco.sum
 	$$(call run_stage,$(1),eco,10_eco,THREADS=$(ROUTE_THREADS))
 

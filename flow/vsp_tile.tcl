@@ -220,3 +220,13 @@ set slice_rules {
   {^u_scalar\.}                                              s
   {.}                                                        north
 }
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Scan links longer than this (um) leave their driver through a buffer of
+# their own where the driver's setup slack is below eco_scan_link_slack (ns):
+# run R17's final database had 12 such links, 4 on failing drivers.
+set eco_scan_link_distance 150
+set eco_scan_link_slack    0.3
+set eco_scan_link_buffer   sg13g2_buf_2

@@ -181,20 +181,6 @@ set repair_hold_margin    0.05
 # buffer of its own in the ECO: the tree builder left one register 810 um
 # from its branch buffer (run R14), while leaf nets reach about 340 um.
 set eco_clock_sink_distance 450
-set eco_clock_sink_slew     0.25
-
-# Scan links longer than this (um) leave their driver through a buffer of
-# their own where the driver's setup slack is below eco_scan_link_slack (ns);
-# run R16's sign-off missed setup on one such driver by 0.168 ns.
-set eco_scan_link_distance 150
-set eco_scan_link_slack    0.3
-set eco_scan_link_buffer   sg13g2_buf_2
-
-# SRAM pins: sign-off read 0.612 ns of slew against 0.595 at one input, and
-# 64.76 fF against 64 at one output, in run R16. The ECO keeps inputs under
-# 0.55 ns and outputs under 56 fF.
-set eco_macro_pin_slew 0.55
-set eco_macro_pin_load 0.056
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -291,3 +277,23 @@ set slice_rules {
   {^u_vertex_in\.read_data}                                             preload
   {^u_vertex_in\.}                                                      input
 }
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# A register whose clock slew at the slow corner exceeds this (ns) gets a
+# buffer of its own beside it, as a far one does (eco_clock_sink_distance).
+set eco_clock_sink_slew     0.25
+
+# Scan links longer than this (um) leave their driver through a buffer of
+# their own where the driver's setup slack is below eco_scan_link_slack (ns);
+# run R16's sign-off missed setup on one such driver by 0.168 ns.
+set eco_scan_link_distance 150
+set eco_scan_link_slack    0.3
+set eco_scan_link_buffer   sg13g2_buf_2
+
+# SRAM pins: sign-off read 0.612 ns of slew against 0.595 at one input, and
+# 64.76 fF against 64 at one output, in run R16. The ECO keeps inputs under
+# 0.55 ns and outputs under 56 fF.
+set eco_macro_pin_slew 0.55
+set eco_macro_pin_load 0.056
