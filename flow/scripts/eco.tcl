@@ -176,7 +176,8 @@ proc buffer_far_clock_sinks {distance master {insert 1} {slew 1e9}} {
 # net's driver, on a net that has functional loads as well, is moved to a
 # buffer of its own beside the driver, so that the functional loads see only
 # the buffer's input. Only drivers whose setup slack at the slow corner is
-# below slack (ns) are taken, so that the ECO reroutes few nets. With
+# below slack (ns), and whose scan link reaches at least twice as far as
+# any other load, are taken, so that the ECO reroutes few nets. With
 # insert 0 the links are only counted.
 proc buffer_long_scan_links {distance slack master {insert 1}} {
   set block [ord::get_db_block]
@@ -200,7 +201,9 @@ proc buffer_long_scan_links {distance slack master {insert 1}} {
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
     set far {}
+    set nearest_far 0
     set others 0
+    set farthest_other 0
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} {
         continue
@@ -208,14 +211,28 @@ proc buffer_long_scan_links {distance slack master {insert 1}} {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[[$iterm getMTerm] getName] eq "SCD" && abs($x - $x0) + abs($y - $y0) > $limit} {
+      set length [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {[[$iterm getMTerm] getName] eq "SCD" && $length > $limit} {
         lappend far $iterm
+        if {!$nearest_far || $length < $nearest_far} {
+          set nearest_far $length
+        }
       } else {
         incr others
+        set farthest_other [expr {max($farthest_other, $length)}]
       }
     }
-    incr others [llength [$net getBTerms]]
-    if {![llength $far] || !$others} {
+    foreach bterm [$net getBTerms] {
+      incr others
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set farthest_other [expr {max($farthest_other, abs($x - $x0) + abs($y - $y0))}]
+    }
+    # Only where the scan link is the net's long arm: u_hub.select_bank0[3]
+    # at the top of run R19 fed a tile 400 um away as well, and its net,
+    # routed again without the link, came out at 0.575 pF against 0.219.
+    if {![llength $far] || !$others || $nearest_far < 2 * $farthest_other} {
       continue
     }
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
