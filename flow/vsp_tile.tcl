@@ -228,4 +228,4 @@ set slice_rules {
 # run R17's final database had 12 such links, 4 on failing drivers.
 set eco_scan_link_distance 150
 set eco_scan_link_slack    0.3
-set eco_scan_link_buffer   sg13g2_buf_2
+set eco_scan_link_buffer   sg13g2_buf_4

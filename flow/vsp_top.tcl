@@ -286,10 +286,12 @@ set eco_clock_sink_slew     0.25
 
 # Scan links longer than this (um) leave their driver through a buffer of
 # their own where the driver's setup slack is below eco_scan_link_slack (ns);
-# run R16's sign-off missed setup on one such driver by 0.168 ns.
+# run R16's sign-off missed setup on one such driver by 0.168 ns. A drive-2
+# buffer drove 608 fF into a 600 um link at sign-off (limit 600), so the
+# buffer is of drive 4.
 set eco_scan_link_distance 150
 set eco_scan_link_slack    0.3
-set eco_scan_link_buffer   sg13g2_buf_2
+set eco_scan_link_buffer   sg13g2_buf_4
 
 # SRAM pins: sign-off read 0.612 ns of slew against 0.595 at one input, and
 # 64.76 fF against 64 at one output, in run R16. The ECO keeps inputs under
