@@ -103,6 +103,16 @@ R17   ``vsp_tile``, f47eeef          detailed   --        --        --         -
                                      route
 R17   ``vsp_tile``, f47eeef          ECO and    -0.530    -16.560   0.051      --                 900     --
                                      final
+R18   ``vsp_tile``, 9ead1df          synthesis  --        --        --         --                 --      524,058
+R18   ``vsp_tile``, 9ead1df          global     -0.660    -11.045   0.050      0                  --      --
+                                     route
+R18b  ``vsp_tile``, routability-     global     --        --        --         518                --      --
+      driven placement               route,
+                                     stopped
+R18c  ``vsp_tile``, sequencer cones  global     -0.608    -11.091   0.051      0                  --      --
+      padded                         route
+R18   ``vsp_top``, 6d6a117 (R16's    ECO and    0.006     0.000     0.025      --                 0       --
+      route)                         final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -130,4 +140,5 @@ R14  ``r14_taller_tile.rst``
 R15  ``r15_fitted_estimate.rst``
 R16  ``r16_tile_density_top_gap.rst``
 R17  ``r17_table_bits.rst`` (and R16's top)
+R18  ``r18_rtl_check_eco.rst``
 ===  ============================================

@@ -230,7 +230,7 @@ proc buffer_long_scan_links {distance slack master {insert 1}} {
       set farthest_other [expr {max($farthest_other, abs($x - $x0) + abs($y - $y0))}]
     }
     # Only where the scan link is the net's long arm: u_hub.select_bank0[3]
-    # at the top of run R19 fed a tile 400 um away as well, and its net,
+    # at the top of run R18 fed a tile 400 um away as well, and its net,
     # routed again without the link, came out at 0.575 pF against 0.219.
     if {![llength $far] || !$others || $nearest_far < 2 * $farthest_other} {
       continue
@@ -415,7 +415,7 @@ set before [snapshot]
 set held [release_slices]
 
 # The incremental global route follows the nets that change from here on:
-# nets made before it starts are left without guides or wires (run R19's
+# nets made before it starts are left without guides or wires (run R18's
 # first top ECO left four scan-link nets unrouted).
 global_route -start_incremental
 

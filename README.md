@@ -16,14 +16,19 @@ The design is **not signed off**. Both levels go through the whole flow
 to GDS and through `signoff run`, dirty. The tile (run R17) ends its
 detailed route after iteration 14 with 651 router markers (900 after its
 ECO), which its DRC (156 results) and LVS (111 shorts) show, and misses
-setup by 0.524 ns at the slow corner; the top (run R16, on R17's tile
-views) routes without a marker or antenna miss and misses setup by
-0.168 ns on 8 endpoints. The databases, GDS and views below are these,
-and `signoff/pending` lists every miss with its figure.
+setup by 0.524 ns at the slow corner; the top (run R16's route with
+run R18's ECO, on R17's tile views) routes without a marker or antenna
+miss and meets setup (+0.011 ns), hold, clock slew and the SRAM pins'
+limits at sign-off. The databases, GDS and views below are these, and
+`signoff/pending` lists every miss with its figure. Run R18's tile, from
+the RTL of this commit, is being routed; until it lands, the landed tile
+is R17's, whose netlist comes from the RTL before commit 9ead1df (the
+table bit as an index; same function).
 
-Runs R15 to R17 changed the flow and the RTL for the causes that R14
+Runs R15 to R18 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
-`runs/r16_tile_density_top_gap.rst` and `runs/r17_table_bits.rst`):
+`runs/r16_tile_density_top_gap.rst`, `runs/r17_table_bits.rst` and
+`runs/r18_rtl_check_eco.rst`):
 
 - The wire estimate before extraction takes Metal3's and Metal5's
   capacitance fitted to the kit's extraction and scales each layer by the
@@ -44,12 +49,28 @@ showed (records `runs/r15_fitted_estimate.rst`,
   after iteration 14 (2,128 in R16c, 939 in R15). The rest lie on the
   instruction queue's entry words in the north band and beside the
   tables in column `s`.
+- RTL check (R18): the check compares the netlist with its optimised
+  reading of the RTL, which turned each table bit's index into a
+  constant table and merged the register ahead of it into the table;
+  R17's synthesis maps the bits apart and keeps that register, so the
+  check fell back on another reading and failed in the vector unit. The
+  table bit is now a tree of two-input selects, and the check passes on
+  R18's synthesis.
+- Top ECO (R18): a long scan link on a critical driver leaves it through
+  a buffer of its own, a register with a slow clock edge gets a clock
+  buffer beside it, and SRAM pins near their limits get their driver or
+  loads resized; R16's top then met setup (+0.011 ns), clock slew and the
+  SRAM pins' limits at sign-off.
 
 ## RTL freeze
 
-The RTL is frozen at the content of commit f47eeef. That commit's change,
-the scalar tables built one bit at a time, had its reason in the R16
-record: the tile's route markers lay among the tables' shared gates. The
+The RTL is frozen at the content of commit 9ead1df. Its change, the
+scalar table bit written as a tree of two-input selects instead of an
+index into its constant, has its reason in the tile's RTL-check report
+of run R17 (record `runs/r18_rtl_check_eco.rst`); the function is the
+same look-up. The change before it, commit f47eeef, the scalar tables
+built one bit at a time, had its reason in the R16 record: the tile's
+route markers lay among the tables' shared gates. The
 function is unchanged (bench, coverage, mutants and gate-level simulation
 pass). The first full pass called for no other RTL change: the top's
 overflow was cured by its floorplan and by buffers at the macro rows' gaps
@@ -67,7 +88,11 @@ from cfa72fc) on R14's final tile views with whole-outline obstructions,
 to its ECO, finishing stage and views; the top's GDS and views were then
 made again on R17's tile GDS and views (the tile's abstract is the same
 file), by the stream and view scripts run directly, since `make` would
-have rebuilt the top from its floorplan on the changed tile Liberty. At
+have rebuilt the top from its floorplan on the changed tile Liberty. Run
+R18 then took R16's routed top (`9_route.odb`) through the ECO, finishing,
+stream and view scripts of commit 6d6a117, run directly in the same way,
+on R17's tile views; the top's slack, electrical and clocks figures come
+from a sign-off run of those checks (`--only`) on that database. At
 the top, the flow of f47eeef differs from 5b79467 only in the synthesis
 script's latch check and its kept-module setting, which the top leaves
 empty. The sign-off figures come from `signoff run --record` of both
@@ -89,12 +114,12 @@ same databases (`make own-checks`). CI (`bash .ci/run`) is run on a clean clone 
 | Tile detailed route | no marker | 651 markers after iteration 14, 900 after the ECO; 50 antenna nets (no antenna round after a route with markers) | R17, open |
 | Top detailed route | no marker | 0 markers; 171, 25 and 4 antenna nets repaired in three rounds, none left | R16 |
 | Tile slack, extracted at maximum RC | no negative slack | setup -0.530 ns (flow), -0.524 ns (sign-off, func slow, 91 endpoints, worst from the instruction queue's head pointer); hold met | R17, open |
-| Top slack, extracted at maximum RC | no negative slack | setup -0.134 ns (flow), -0.168 ns (sign-off, func slow, 8 endpoints); shift, capture and hold met | R16, open |
+| Top slack, extracted at maximum RC | no negative slack | setup +0.006 ns (flow), +0.011 ns (sign-off, every mode and corner); hold +0.038 ns (sign-off) | R18 ECO on R16's route, R17's tile views |
 | Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.478 ns at slow, 0.227 ns at fast | R16 and R17, open |
 | Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.71% VDD, 0.38% VSS; top's own 0.86% VDD, 0.72% VSS; 1.58% VDD and 1.10% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates |
 | DRC, LVS | clean | tile: 111 LVS shorts and 156 DRC results (M2.b 144, M3.b 5, M4.b 3, M2.a 4), all from the route markers (R17); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC on R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished | R17, R16, open |
 | Antennas | clean | tile: 50 nets; top: none | R17, R16, open |
-| Netlist against RTL | equal | top passes; tile: 220 registers of the vector unit differ in the check, which the same RTL synthesized without kept modules passes (see `signoff/pending`) | R17, open |
+| Netlist against RTL | equal | top passes; tile: R18's synthesis passes (5 of 5 items); R17's netlist, still the landed one, fails in 220 registers of the vector unit (see `signoff/pending`) | R18, R17, open |
 | Tile size | about 18,000 cells (estimate) | 38,798 cells without buffers, 48,206 at global route | R17 |
 | Top's own size | about 11,000 cells (estimate) | 16,274 cells at global route | R16 |
 | Utilization, tile | 58% start | 57.4% placed, 63.1% at global route | R17 |
@@ -147,20 +172,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   logic they feed in the north band, 252 in column `s` beside the table
   bits; hence its routing, DRC, LVS and antenna misses, and the top's
   LVS and levels items, which wait on the tile.
-- Setup at the slow corner: tile -0.524 ns (91 endpoints), top -0.168 ns
-  (8 endpoints, the constant arbiter's owed-identifier registers).
-- The tile's RTL check: 220 registers of the vector unit differ, and the
-  RTL's four `m2_sum` pairs of low bits find no partner, in the netlist of
-  R17's synthesis, whose table bits are mapped apart. The same RTL
-  synthesized without kept modules passes the check, and the equivalence
-  check finds R17's final netlist equal to that netlist in every register
-  but the 29 table registers, which that netlist retimes into the table
-  bits; a synthesis that keeps the table bits apart without reading the
-  whole RTL with its hierarchy kept fails as R17 does. The cause is not
-  yet found.
-- At the top one clock pin's slew at the typical corner (182.84 ps
-  against 150), one SRAM pin's slew (0.612 ns against 0.595) and one its
-  load (64.76 fF against 64).
+- Setup at the slow corner: tile -0.524 ns (91 endpoints).
+- The tile's RTL check fails on R17's netlist, the landed one; R18's
+  synthesis of the current RTL passes it, and R18's tile is being routed.
 - Flat timing: register skew across the levels 0.478 ns at slow.
 - The top's DRC on R16's GDS: three of the four decks found nothing
   outside the tile copies; the maximal deck ran for more than four hours
