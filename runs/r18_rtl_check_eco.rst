@@ -141,13 +141,22 @@ electrical limits and clocks (``--only slack,electrical,clocks``) on it:
    setup_slack_ns=0.01149 hold_slack_ns=0.037896
 
 The top's rows for slack, electrical limits and clocks were removed from
-the pending list.
 
-4. In progress
-==============
+4. Tile route
+=============
 
-R18's tile is in its detailed route (twelve threads, from R18's global
-route), which read 27,285, 14,712, 14,626, 6,760, 4,612, 3,599, 3,158
-and 2,912 markers after iterations 0 to 7, against R17's 25,764, 13,449,
-12,813, 4,833, 3,107, 2,348, 2,021 and 1,899. Until it is finished and
-signed off, the landed tile stays R17's.
+R18's detailed route ran on twelve threads (R17's on eight) from R18's
+global route, to the end of iteration 14 as before:
+
+::
+
+   R18   27285 14712 14626 6760 4612 3599 3158 2912 2587 2300 1535 1128 919 795 644
+   R17   25764 13449 12813 4833 3107 2348 2021 1899 1876 1713 1090  949 818 675 651
+   detailed route: 644 markers, 0 antenna rounds
+
+Of the 644 (318 Metal2 shorts, 151 Metal2 spacing, 87 Metal3 and 77
+Metal4 shorts), the north band now holds about 60 (R17: 392), while
+column ``s`` and its west edge hold about 500 (x 300 to 350 um, y 350
+to 650 um: 388; x 400 to 450 um, y 450 to 500 um: 95), against R17's
+252: the markers followed the global route's Metal3 guides, which fell
+in the north box and rose in column ``s`` (section 2).

@@ -380,6 +380,24 @@ if {!$failing} {
   exit
 }
 
+# A detailed route that kept markers leaves the router no room for the
+# ECO's nets: on R18's tile (644 markers) the ECO's route of 313 nets, with
+# two iterations, ended with 1,308 markers, and a net of a resized gate
+# came out at 0.408 pF (-1.593 ns against -0.697 ns before the ECO). Such
+# a database is passed on as it is.
+set route_markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+if {$route_markers} {
+  puts "eco: the detailed route kept $route_markers markers, so the database is passed on unrepaired"
+  file delete $reports/eco_drc.rpt $reports/antennas_eco.txt
+  save_stage 10_eco
+  exit
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
@@ -515,18 +533,7 @@ if {[file exists $reports/congestion_eco.rpt]} {
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-# A routed database that kept markers would have the router spend every
-# iteration on them again: the new nets then get two iterations only, and
-# no antenna round.
-set route_markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-set end_iteration [expr {$route_markers ? 2 : $route_end_iteration}]
-set rounds [expr {$route_markers ? 0 : $route_antenna_rounds}]
 set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-  -droute_end_iter $end_iteration]
+  -droute_end_iter $route_end_iteration]
 detailed_route {*}$route_options
-finish_eco $rounds
+finish_eco $route_antenna_rounds
