@@ -53,7 +53,7 @@ Change against R17                    --              table-bit RTL   as R18, wi
                                                                       routability-    padding on the
                                                                       driven          sequencer's
                                                                       placement       issue cones
-Cells, utilization at global route    48,061, 63.1%   48,182, 63.1%   --              48,202, 63.2%
+Cells, utilization at global route    48,206, 63.1%   48,328, 63.2%   --              48,361, 63.3%
 Global route, after repair (ns)       -0.411          -0.660          518             -0.608
                                                                       overflowing
                                                                       gcells
@@ -123,7 +123,7 @@ threads):
               as the net's other loads
    third      a drive-2 scan-link buffer drove 608 fF into a 600 um link
               at sign-off (limit 600); the buffers are now of drive 4
-   fourth     5 links, 2 clock buffers, 3 SRAM-pin resizings; 96
+   fourth     3 links, 2 clock buffers, 3 SRAM-pin resizings; 96
               instances changed or moved, 193 nets routed again, 0
               markers, 1 antenna round with nothing to repair
 
@@ -160,3 +160,143 @@ column ``s`` and its west edge hold about 500 (x 300 to 350 um, y 350
 to 650 um: 388; x 400 to 450 um, y 450 to 500 um: 95), against R17's
 252: the markers followed the global route's Metal3 guides, which fell
 in the north box and rose in column ``s`` (section 2).
+
+5. Tile ECO, finishing and sign-off
+===================================
+
+The ECO (twelve threads) moved five scan links to buffers of their own,
+resized and buffered for setup, and routed the 313 nets that it touched
+with two iterations, as it did for R17:
+
+::
+
+   eco, before: slow setup -0.697 (TNS -10.894), 66 endpoints; hold met
+   eco route: 1308 markers, 0 antenna rounds
+   final: slow setup -1.593 (TNS -52.389); slew 5, capacitance 1
+   worst: _44938_ (nor2_1) drives 0.408 pF with a 5.169 ns slew, on the
+   path from u_operand.scalar_op[1]_reg to u_scalar.m2_position[0]_reg
+
+Both figures were worse than the routed database's, so the ECO stage
+now passes on a routed database that kept markers without repairing it
+(``flow/scripts/eco.tcl``); the stage then ran again, and the tile's
+final database is the detailed route's, with 644 markers and -0.697 ns
+(flow, extracted, slow corner). The same run showed that the finishing
+stage's DEF, written without a recipe of its own in the Makefile, kept
+the GDS from being streamed again; that rule now has an empty recipe,
+and the GDS was streamed again (``make tile-gds``).
+
+The tile's sign-off run (``--record``, every check but the DRC; the DRC
+apart, two jobs) read:
+
+::
+
+   PASS  rtl          5 of 5 items passed
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv,
+         structure, crossings, placement, grid, power, ir, corners,
+         parasitics, electrical, sdc, constrained, exceptions
+   OPEN  slack        -0.69339 ns, u_operand.operand_x[20]_reg/Q to
+                      u_scalar.m2_base[8]_reg/D; 65 of 13738 endpoints miss,
+                      by 10.65 ns in all
+   FAIL  clocks       slew/typ_1p20V_25C: 156.04 ps (at most 150),
+                      u_vec.n_compare_reg/CLK; 3 of 4538 pins over
+   OPEN  routing      Metal2 144 spacing and 294 shorts, Metal3 9 and 83,
+                      Metal4 1 and 74, 1 Metal2 notch; 247 shorts in the trace
+   OPEN  lvs          90 shorts
+   OPEN  antenna      50 nets (ratio up to 372.62 against 200)
+
+The DRC ran apart (``--only drc``). The wells and front-end decks found
+nothing, and the back-end deck 109 results (M2.b 96, M3.b 8, M2.a 4, M4.b
+1), all at the route's markers. With two jobs the maximal deck ran whole
+on one core and had not ended after an hour, so that run was stopped and
+the DRC started again with eight jobs, which run the maximal deck in
+parts; that run and a DRC run of the top's GDS (six jobs) had not
+finished when this record was written.
+
+The RTL check passes, so its pending row was removed. The clock-slew
+miss is new: R17's ECO buffered no clock pin either, but R17's tree read
+under 150 ps at the typical corner; the row lists it.
+
+6. Top on R18's tile
+====================
+
+R18's tile views changed the top's timing at the tile ports: on them, the
+top of the fourth ECO read -0.118 ns at the slow corner (flow; from the
+scan-enable input to the tiles' ``scan_en``, whose setup time in the
+tile's view grew to 2.096 ns), and sign-off read -0.091 ns on 3
+endpoints (same path). The ECO ran a fifth time from R16's routed
+database, on R18's tile views (four threads):
+
+::
+
+   eco, before: slow setup -0.310 (TNS -0.713)
+   3 scan links, 2 clock buffers, 3 SRAM-pin resizings;
+   98 instances changed or moved, 196 nets routed again, 0 markers,
+   1 antenna round with nothing to repair
+   final: slow setup -0.109 (TNS -0.135, 2 endpoints), hold +0.025 (fast)
+
+The top's sign-off run on that database (``--record``, every check but
+the DRC; run before the top's slack row was added to the pending list,
+hence its FAIL):
+
+::
+
+   FAIL  slack        -0.089874 ns, u_vertex_in.beat_data[103]_reg/Q to
+                      u_vertex_in.u_buffer_high.u_macro/A_DIN[25]; 2 of 7990
+                      endpoints miss, by 0.09226 ns in all
+   OPEN  lvs          12 of 13 items passed (the tile inside)
+   OPEN  levels       0 of 1 items passed (the tile has no passing run)
+   PASS  electrical, clocks, macros, antenna, routing, rtl, equiv, gatesim,
+         bench, coverage, mutants (27 of 30, 20 of 20), ir and 15 more
+
+The failing path runs through three hold-delay cells (0.65 to 0.79 ns each
+at the slow corner) that the ECO's hold repair placed, and the ECO's
+setup repair sizes gates only; it is listed in the pending list. One
+surviving mutant (15) lies in the new table bit, on ``level[5][28]``, a bit
+of the select tree that no entry uses and that the RTL ties to 0; the
+mutant ties it to 0 again. That reading is ours: the mutant check did not
+prove it equivalent, and it stands as a survivor.
+
+7. Own scripts
+==============
+
+``make own-checks`` on R18's tile and top:
+
+::
+
+            mode     corner setup WNS  setup TNS  hold WNS   hold TNS     skew
+   summary  func     slow     -0.697    -41.729     0.175      0.000   -0.453  FAIL
+   summary  func     fast      1.410      0.000     0.035      0.000    0.221  PASS
+   summary  shift    slow      0.537      0.000     0.175      0.000   -0.453  FAIL
+   summary  capture  slow      0.537      0.000     0.175      0.000   -0.453  FAIL
+   VDD  tile's own drop     5.66 mV   0.47 %
+   VSS  tile's own drop     5.35 mV   0.45 %
+   VDD  at the tile's cells       15.48 mV   1.29 %  limit 3.0 %
+   VSS  at the tile's cells       13.50 mV   1.13 %  limit 3.0 %
+   scan shift: every chain of both levels, 0 wrong, 0 unknown
+   floorplan and slice checks: PASS at both levels
+
+The largest register skew across the levels is 0.453 ns at the slow
+corner (u_hub.select_preload[0]_reg to u_tile0/load_data_q[10]_reg). A
+listing of every register pair across the tile boundary on R16's top
+with R17's tile (flat timing's own arrivals, func mode, slow corner)
+showed skews from -0.478 to +0.424 ns: the hub's registers are clocked
+about 3.75 ns after the clock edge, the fetch stage's about 3.06 ns, and
+the tile's between 3.27 and 3.48 ns. Moving the tiles' clock alone would
+bring one end within 0.300 ns and push the other out; the top's tree has
+to bring the hub's boundary registers earlier and the fetch stage's
+later.
+
+8. What follows
+===============
+
+- Tile: the markers moved from the north band to column ``s`` and its
+  west edge (x 300 to 350 um), where the table bits, the scalar unit's
+  operand registers and the vector unit's component ``y`` meet. The next
+  global placement should take that strip's density down, judged at the
+  global route by its Metal3 guides.
+- Tile: with markers, the ECO passes the database on, so the tile's
+  setup (-0.693 ns) and clock slew (156 ps on 3 pins) wait for a clean
+  route.
+- Top: the SRAM data input's path through three hold-delay cells
+  (-0.090 ns); the clock tree's boundary registers (skew 0.453 ns).
+- The top's DRC on the landed GDS needs a session of its own.

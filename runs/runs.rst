@@ -111,8 +111,16 @@ R18b  ``vsp_tile``, routability-     global     --        --        --         5
                                      stopped
 R18c  ``vsp_tile``, sequencer cones  global     -0.608    -11.091   0.051      0                  --      --
       padded                         route
+R18   ``vsp_tile``, 8e03102          detailed   --        --        --         --                 644     --
+                                     route
+R18   ``vsp_tile``, 0b60152          ECO        -0.697    -10.894   0.029      --                 644     --
+                                     (passed
+                                     on) and
+                                     final
 R18   ``vsp_top``, 6d6a117 (R16's    ECO and    0.006     0.000     0.025      --                 0       --
-      route)                         final
+      route, R17's tile views)       final
+R18   ``vsp_top``, 0b60152 (R16's    ECO and    -0.109    -0.135    0.025      --                 0       --
+      route, R18's tile views)       final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records

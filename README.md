@@ -10,20 +10,18 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top GDS, run R16 with the tile of run R17](runs/images/vsp_top_final.png)
+![Top GDS, run R16's route with run R18's ECO and the tile of run R18](runs/images/vsp_top_final.png)
 
 The design is **not signed off**. Both levels go through the whole flow
-to GDS and through `signoff run`, dirty. The tile (run R17) ends its
-detailed route after iteration 14 with 651 router markers (900 after its
-ECO), which its DRC (156 results) and LVS (111 shorts) show, and misses
-setup by 0.524 ns at the slow corner; the top (run R16's route with
-run R18's ECO, on R17's tile views) routes without a marker or antenna
-miss and meets setup (+0.011 ns), hold, clock slew and the SRAM pins'
-limits at sign-off. The databases, GDS and views below are these, and
-`signoff/pending` lists every miss with its figure. Run R18's tile, from
-the RTL of this commit, is being routed; until it lands, the landed tile
-is R17's, whose netlist comes from the RTL before commit 9ead1df (the
-table bit as an index; same function).
+to GDS and through `signoff run`, dirty. The tile (run R18) ends its
+detailed route after iteration 14 with 644 router markers, which its DRC
+(the back-end deck's 109 results) and LVS (90 shorts) show, and misses setup by
+0.693 ns at the slow corner. The top (run R16's route with run R18's
+ECO, on R18's tile views) routes without a marker or antenna miss and
+meets hold, clock slew and the SRAM pins' limits at sign-off, but misses
+setup by 0.090 ns on 2 endpoints (an SRAM data input behind three
+hold-delay cells). The databases, GDS and views below are these, and
+`signoff/pending` lists every miss with its figure.
 
 Runs R15 to R18 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
@@ -59,8 +57,11 @@ showed (records `runs/r15_fitted_estimate.rst`,
 - Top ECO (R18): a long scan link on a critical driver leaves it through
   a buffer of its own, a register with a slow clock edge gets a clock
   buffer beside it, and SRAM pins near their limits get their driver or
-  loads resized; R16's top then met setup (+0.011 ns), clock slew and the
-  SRAM pins' limits at sign-off.
+  loads resized; on R17's tile views R16's top then met setup
+  (+0.011 ns), clock slew and the SRAM pins' limits at sign-off.
+- Tile ECO (R18): a routed database that kept markers is passed on
+  unrepaired, since the ECO's short route of its nets made R18's tile
+  worse (1,308 markers and -1.593 ns, against 644 and -0.697 ns).
 
 ## RTL freeze
 
@@ -81,61 +82,59 @@ finding or a failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. The landed databases are run R17's tile, made
-with the flow and RTL of commit f47eeef from synthesis to GDS and views,
-and run R16's top, made with the flow of commit 5b79467 (its floorplan
-from cfa72fc) on R14's final tile views with whole-outline obstructions,
-to its ECO, finishing stage and views; the top's GDS and views were then
-made again on R17's tile GDS and views (the tile's abstract is the same
-file), by the stream and view scripts run directly, since `make` would
-have rebuilt the top from its floorplan on the changed tile Liberty. Run
-R18 then took R16's routed top (`9_route.odb`) through the ECO, finishing,
-stream and view scripts of commit 6d6a117, run directly in the same way,
-on R17's tile views; the top's slack, electrical and clocks figures come
-from a sign-off run of those checks (`--only`) on that database. At
-the top, the flow of f47eeef differs from 5b79467 only in the synthesis
-script's latch check and its kept-module setting, which the top leaves
-empty. The sign-off figures come from `signoff run --record` of both
-levels on those databases (configuration of commit f47eeef), run without
-the DRC, and from a DRC run of each level apart (`--only drc`); the top's
-DRC ran on R16's GDS with R14's tile inside. The own scripts ran on the
-same databases (`make own-checks`). CI (`bash .ci/run`) is run on a clean clone before each landing; its last result is given at the end of the Status section.
+table is `runs/runs.rst`. The landed databases are run R18's tile and
+run R16's top with run R18's ECO. The tile was made by `make tile` from
+synthesis to GDS and views: synthesis to global route with the RTL and
+flow of commit 9ead1df, the detailed route with the flow of 8e03102 (between
+them only the ECO stage's script, settings and stamp changed), and the ECO,
+finishing stage, GDS and views with the flow of commit 0b60152. The top
+is R16's routed database (`9_route.odb`, flow of commit 5b79467 on R14's
+tile abstract, which is the same file as R18's), taken through the ECO,
+finishing, stream and view scripts of commit 0b60152 on R18's tile views
+and GDS; those scripts were run directly, since `make` would have rebuilt
+the top from its floorplan on the changed tile Liberty. The sign-off
+figures come from `signoff run --record` of both levels on those
+databases (configuration of this commit), run without the DRC, and from
+a DRC run of the tile apart (`--only drc`), whose maximal deck had not
+finished at landing; the top's DRC on this GDS (`--only drc`, six jobs)
+had not finished either. The own scripts
+ran on the same databases (`make own-checks`). CI (`bash .ci/run`) is run on a clean clone before each landing; its last result is given at the end of the Status section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | `--only coverage`, R17 |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R17 sign-off run of the top |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30 (one by a hang), 16 of 20 | R17 sign-off run of the tile |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.411 ns (TNS -10.737, 54 endpoints), hold met, on the fitted estimate (R17); -0.021 ns with the shared tables (R16c) | R17, R16c, open |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R18 sign-off runs of both levels |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R18 sign-off run of the top |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R18 sign-off run of the tile |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.660 ns (TNS -11.045, 30 endpoints), hold met, on the fitted estimate (R18); -0.411 ns in R17 | R18, open |
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.215 ns (TNS -4.081, 51 endpoints), hold met, on the fitted estimate | R16, open |
-| Global route overflow | none | 0 at both levels in every route | R16, R17 |
-| Tile detailed route | no marker | 651 markers after iteration 14, 900 after the ECO; 50 antenna nets (no antenna round after a route with markers) | R17, open |
+| Global route overflow | none | 0 at both levels in every route taken on | R16, R18 |
+| Tile detailed route | no marker | 644 markers after iteration 14, passed on by the ECO; 50 antenna nets (no antenna round after a route with markers) | R18, open |
 | Top detailed route | no marker | 0 markers; 171, 25 and 4 antenna nets repaired in three rounds, none left | R16 |
-| Tile slack, extracted at maximum RC | no negative slack | setup -0.530 ns (flow), -0.524 ns (sign-off, func slow, 91 endpoints, worst from the instruction queue's head pointer); hold met | R17, open |
-| Top slack, extracted at maximum RC | no negative slack | setup +0.006 ns (flow), +0.011 ns (sign-off, every mode and corner); hold +0.038 ns (sign-off) | R18 ECO on R16's route, R17's tile views |
-| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.478 ns at slow, 0.227 ns at fast | R16 and R17, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.71% VDD, 0.38% VSS; top's own 0.86% VDD, 0.72% VSS; 1.58% VDD and 1.10% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates |
-| DRC, LVS | clean | tile: 111 LVS shorts and 156 DRC results (M2.b 144, M3.b 5, M4.b 3, M2.a 4), all from the route markers (R17); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC on R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished | R17, R16, open |
-| Antennas | clean | tile: 50 nets; top: none | R17, R16, open |
-| Netlist against RTL | equal | top passes; tile: R18's synthesis passes (5 of 5 items); R17's netlist, still the landed one, fails in 220 registers of the vector unit (see `signoff/pending`) | R18, R17, open |
-| Tile size | about 18,000 cells (estimate) | 38,798 cells without buffers, 48,206 at global route | R17 |
+| Tile slack, extracted at maximum RC | no negative slack | setup -0.697 ns (flow), -0.693 ns (sign-off, func slow, 65 endpoints, worst from the scalar operand to the table registers); hold met | R18, open |
+| Top slack, extracted at maximum RC | no negative slack | setup -0.109 ns (flow), -0.090 ns (sign-off, func slow, 2 endpoints, into an SRAM data input behind three hold-delay cells); hold +0.025 ns (flow), +0.038 ns (sign-off); on R17's tile views the same ECO met setup at sign-off (+0.011 ns) | R18 ECO on R16's route, R18's tile views |
+| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.453 ns at slow, 0.221 ns at fast | R18, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.47% VDD, 0.45% VSS; top's own 0.82% VDD, 0.68% VSS; 1.29% VDD and 1.13% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates |
+| DRC, LVS | clean | tile: 90 LVS shorts and 109 back-end DRC results (M2.b 96, M3.b 8, M2.a 4, M4.b 1; the maximal deck unfinished at landing), all from the route markers (R18); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R18, R16, open |
+| Antennas | clean | tile: 50 nets; top: none | R18, open |
+| Netlist against RTL | equal | passes at both levels (R17's tile failed it; see the record of R18) | R18 |
+| Tile size | about 18,000 cells (estimate) | 38,667 cells without buffers, 48,328 at global route | R18 |
 | Top's own size | about 11,000 cells (estimate) | 16,274 cells at global route | R16 |
-| Utilization, tile | 58% start | 57.4% placed, 63.1% at global route | R17 |
+| Utilization, tile | 58% start | 57.1% placed, 63.2% at global route | R18 |
 | Utilization, top | 52% start | 48.1% placed, 50.4% at global route | R16 |
 | Channels between tiles | at most 30 um | 29.76 um | R16 |
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
 fast one by 0.88, as sign-off times them at maximum and minimum RC; the
-tile's flow figure (-0.530 ns) and sign-off's (-0.524 ns) agree within
-6 ps.
+tile's flow figure (-0.697 ns) and sign-off's (-0.693 ns) agree within
+4 ps.
 
 ## Die outline
 
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
-| `vsp_tile` | 820.32 | 1,391.04 | 57.4% placed, 63.1% at global route (R17); 55.8% and 61.0% with the shared tables (R16c) |
+| `vsp_tile` | 820.32 | 1,391.04 | 57.1% placed, 63.2% at global route (R18); 57.4% and 63.1% in R17 |
 | `vsp_top` | 3,370.56 | 2,114.62 | 48.1% placed, 50.4% at global route (R16), counted outside the tile row |
 
 ## Status
@@ -143,7 +142,7 @@ tile's flow figure (-0.530 ns) and sign-off's (-0.524 ns) agree within
 Closed:
 - Specification, interface, review table, floorplan derivation and
   verification document (`doc/`).
-- RTL of every unit at full size, frozen (commit f47eeef).
+- RTL of every unit at full size, frozen (commit 9ead1df).
 - Reference model and self-checking testbench, all runs passing, with
   100% line and branch coverage at both levels.
 - Both levels through the whole flow to GDS and hand-off views: synthesis,
@@ -154,11 +153,13 @@ Closed:
   and the views (the tile's abstract and a Liberty view for each corner,
   each written in a run of its own; the top's GDS, abstract, Liberty,
   netlist, SPEF and SDC).
-- The top's detailed route: no marker and no antenna miss (R16).
-- Sign-off checks passed: at both levels design, size, structure, equiv,
-  placement, grid, crossings, parasitics, corners, bench, coverage,
-  mutants, gatesim, power, drop (ir), sdc, constrained and exceptions; at
-  the top also macros, antenna, routing and rtl; at the tile clocks.
+- The top's detailed route: no marker and no antenna miss (R16, and
+  after R18's ECO).
+- Sign-off checks passed: at both levels lock, design, size, structure,
+  equiv, rtl, placement, grid, crossings, parasitics, corners, bench,
+  coverage, mutants, gatesim, power, drop (ir), electrical, sdc,
+  constrained and exceptions; at the top also macros, antenna, routing
+  and clocks.
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
@@ -167,26 +168,27 @@ Closed:
   floorplan and slice checks pass.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The tile's detailed route ends with 651 markers (900 after the ECO),
-  392 of them on the instruction queue's entry words and the decode
-  logic they feed in the north band, 252 in column `s` beside the table
-  bits; hence its routing, DRC, LVS and antenna misses, and the top's
-  LVS and levels items, which wait on the tile.
-- Setup at the slow corner: tile -0.524 ns (91 endpoints).
-- The tile's RTL check fails on R17's netlist, the landed one; R18's
-  synthesis of the current RTL passes it, and R18's tile is being routed.
-- Flat timing: register skew across the levels 0.478 ns at slow.
-- The top's DRC on R16's GDS: three of the four decks found nothing
-  outside the tile copies; the maximal deck ran for more than four hours
-  and had not finished at landing; the top's GDS with R17's tile was not
-  checked.
+- The tile's detailed route ends with 644 markers, about 500 of them in
+  column `s` and at its west edge beside the table bits, about 60 in the
+  north band (R17: 252 and 392); hence its routing, DRC, LVS and antenna
+  misses, and the top's LVS and levels items, which wait on the tile.
+  The ECO passes a routed database with markers on unrepaired.
+- Tile setup at the slow corner: -0.693 ns (65 endpoints); tile clock
+  slew at the typical corner: 156.04 ps against 150 on 3 pins.
+- Top setup at the slow corner: -0.090 ns on 2 endpoints, on R18's tile
+  views (the ECO met it on R17's).
+- Flat timing: register skew across the levels 0.453 ns at slow; setup -0.697 ns
+  at slow, the tile's own paths among them.
+- DRC: the tile's maximal deck and the top's DRC on this GDS had not
+  finished at landing; on R16's GDS the top's maximal deck ran for more
+  than four hours without finishing.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows.
 
-CI (`bash .ci/run`) passed on clean clones of commits b7df14d and 9e1196b with an empty HOME, in 560 seconds each; later commits change only text.
+CI (`bash .ci/run`) passed on clean clones of commits 6d6a117 (780 seconds) and 0b60152 (712 seconds) with an empty HOME; later commits change only text, pending rows and pictures.
 
 ## Use
 
