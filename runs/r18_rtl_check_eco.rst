@@ -208,9 +208,10 @@ The DRC ran apart (``--only drc``). The wells and front-end decks found
 nothing, and the back-end deck 109 results (M2.b 96, M3.b 8, M2.a 4, M4.b
 1), all at the route's markers. With two jobs the maximal deck ran whole
 on one core and had not ended after an hour, so that run was stopped and
-the DRC started again with eight jobs, which run the maximal deck in
-parts; that run and a DRC run of the top's GDS (six jobs) had not
-finished when this record was written.
+the DRC started again with eight jobs, which run the maximal deck in six
+parts; it took 30 minutes and read 108 results (M2.b 95, M3.b 8, M2.a 4,
+M4.b 1), all at the route's markers. A DRC run of the top's GDS (six
+jobs) had not finished when this record was written.
 
 The RTL check passes, so its pending row was removed. The clock-slew
 miss is new: R17's ECO buffered no clock pin either, but R17's tree read

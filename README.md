@@ -15,8 +15,7 @@ registers, are in `doc/`.
 The design is **not signed off**. Both levels go through the whole flow
 to GDS and through `signoff run`, dirty. The tile (run R18) ends its
 detailed route after iteration 14 with 644 router markers, which its DRC
-(the back-end deck's 109 results) and LVS (90 shorts) show, and misses setup by
-0.693 ns at the slow corner. The top (run R16's route with run R18's
+(108 results) and LVS (90 shorts) show, and misses setup by 0.693 ns at the slow corner. The top (run R16's route with run R18's
 ECO, on R18's tile views) routes without a marker or antenna miss and
 meets hold, clock slew and the SRAM pins' limits at sign-off, but misses
 setup by 0.090 ns on 2 endpoints (an SRAM data input behind three
@@ -95,9 +94,8 @@ and GDS; those scripts were run directly, since `make` would have rebuilt
 the top from its floorplan on the changed tile Liberty. The sign-off
 figures come from `signoff run --record` of both levels on those
 databases (configuration of this commit), run without the DRC, and from
-a DRC run of the tile apart (`--only drc`), whose maximal deck had not
-finished at landing; the top's DRC on this GDS (`--only drc`, six jobs)
-had not finished either. The own scripts
+a DRC run of the tile apart (`--only drc`, eight jobs); the top's DRC on
+this GDS (`--only drc`, six jobs) had not finished at landing. The own scripts
 ran on the same databases (`make own-checks`). CI (`bash .ci/run`) is run on a clean clone before each landing; its last result is given at the end of the Status section.
 
 | Target | Limit | Measured | Run |
@@ -116,7 +114,7 @@ ran on the same databases (`make own-checks`). CI (`bash .ci/run`) is run on a c
 | Top slack, extracted at maximum RC | no negative slack | setup -0.109 ns (flow), -0.090 ns (sign-off, func slow, 2 endpoints, into an SRAM data input behind three hold-delay cells); hold +0.025 ns (flow), +0.038 ns (sign-off); on R17's tile views the same ECO met setup at sign-off (+0.011 ns) | R18 ECO on R16's route, R18's tile views |
 | Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.453 ns at slow, 0.221 ns at fast | R18, open |
 | Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.47% VDD, 0.45% VSS; top's own 0.82% VDD, 0.68% VSS; 1.29% VDD and 1.13% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates |
-| DRC, LVS | clean | tile: 90 LVS shorts and 109 back-end DRC results (M2.b 96, M3.b 8, M2.a 4, M4.b 1; the maximal deck unfinished at landing), all from the route markers (R18); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R18, R16, open |
+| DRC, LVS | clean | tile: 90 LVS shorts and 108 DRC results (M2.b 95, M3.b 8, M2.a 4, M4.b 1), all at the route markers (R18); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R18, R16, open |
 | Antennas | clean | tile: 50 nets; top: none | R18, open |
 | Netlist against RTL | equal | passes at both levels (R17's tile failed it; see the record of R18) | R18 |
 | Tile size | about 18,000 cells (estimate) | 38,667 cells without buffers, 48,328 at global route | R18 |
@@ -179,8 +177,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   views (the ECO met it on R17's).
 - Flat timing: register skew across the levels 0.453 ns at slow; setup -0.697 ns
   at slow, the tile's own paths among them.
-- DRC: the tile's maximal deck and the top's DRC on this GDS had not
-  finished at landing; on R16's GDS the top's maximal deck ran for more
+- DRC: the top's DRC on this GDS had not finished at landing; on R16's GDS the top's maximal deck ran for more
   than four hours without finishing.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
