@@ -24,6 +24,10 @@ if {$resume} {
     error "ROUTE_RESUME: no first pass on this global route"
   }
   load_closing 9_route_first
+  # An earlier second pass left the first pass's report under its own name.
+  if {[file exists $reports/route_drc_first.rpt]} {
+    file rename -force $reports/route_drc_first.rpt $reports/route_drc.rpt
+  }
 } else {
   load_closing 8_grt
   if {![grt::have_routes]} {
@@ -45,6 +49,17 @@ if {!$resume} {
   write_db $out_dir/9_route_first.odb
 }
 set first_markers [count_markers $reports/route_drc.rpt]
+
+# A first pass that ends with markers is taken up again on its own wires:
+# the router keeps the routed nets and works its schedule afresh from the
+# markers. A level without route_continue_iteration gets no second pass.
+if {$first_markers && [info exists route_continue_iteration] && $route_continue_iteration > 0} {
+  puts "detailed route: $first_markers markers after the first pass, second pass"
+  file rename -force $reports/route_drc.rpt $reports/route_drc_first.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    -droute_end_iter $route_continue_iteration
+  set first_markers [count_markers $reports/route_drc.rpt]
+}
 
 # Long nets rerouted by the router can break the antenna rule again. Each
 # round of repair costs another detailed route. A first pass that ended with
