@@ -88,7 +88,7 @@ $$($(1)_DIR)/8_grt.odb: $$($(1)_DIR)/8_grt.sum
 
 # Detailed routing is the long step, and the only one given more threads.
 $$($(1)_DIR)/9_route.sum: $$($(1)_DIR)/8_grt.odb $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/closure.tcl $$($(1)_COMMON) FORCE
-	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) "flow/$(1).tcl:Floorplan,Clock tree,Routing"
+	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) "flow/$(1).tcl:Floorplan,Clock tree,Routing,Detailed route"
 $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/9_route.sum
 	$$(call run_stage,$(1),detail_route,9_route,THREADS=$(ROUTE_THREADS))
 

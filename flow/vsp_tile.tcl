@@ -171,8 +171,12 @@ set route_antenna_rounds  3
 # leaves its database, with any markers reported, for the ECO and the GDS.
 # ROUTE_RESUME=1 takes that database up again.
 set route_end_iteration   14
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
 # Run R18's first pass ended with 644 markers, still falling by about a
-# sixth an iteration. The second pass takes the routed database up again and
+# sixth an iteration. A second pass takes the routed database up again and
 # ends after this iteration of its own schedule.
 set route_continue_iteration 40
 
