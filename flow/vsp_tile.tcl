@@ -176,8 +176,8 @@ set route_end_iteration   14
 # Detailed route
 # -----------------------------------------------------------------------------
 # Run R18's first pass ended with 644 markers, still falling by about a
-# sixth an iteration. A second pass takes the routed database up again and
-# ends after this iteration of its own schedule.
+# sixth an iteration. A second pass takes the routed database up again with
+# the router's schedule from iteration 15 and ends after this iteration.
 set route_continue_iteration 40
 
 # -----------------------------------------------------------------------------

@@ -50,14 +50,59 @@ if {!$resume} {
 }
 set first_markers [count_markers $reports/route_drc.rpt]
 
-# A first pass that ends with markers is taken up again on its own wires:
-# the router keeps the routed nets and works its schedule afresh from the
-# markers. A level without route_continue_iteration gets no second pass.
-if {$first_markers && [info exists route_continue_iteration] && $route_continue_iteration > 0} {
+# A first pass that ends with markers is taken up again on its own wires,
+# with the router's own schedule from the iteration after the first pass's
+# last one to route_continue_iteration. Run as a new detailed_route, the
+# router starts its schedule again at iteration 0, whose low marker costs
+# took R18's tile from 644 markers to 639 in four iterations of about six
+# minutes. Each step: window size in gcells, offset, maze iterations, and
+# the costs of other nets' shapes, of markers and of fixed shapes, as
+# multiples of the router's shape cost (8) and marker cost (32), the marker
+# cost's decay, and the rip-up mode (0 markers only, 1 all nets in the
+# window, 2 nets near markers).
+set route_schedule {
+  15 {7 -5 8  2 1   4 0.95 0}   16 {7 -6 8  2 1   4 0.95 0}
+  17 {7 -3 8  1 1   4 0.95 1}   18 {7  0 8  4 1   4 0.95 0}
+  19 {7 -1 8  4 1   4 0.95 0}   20 {7 -2 8  4 1  10 0.95 0}
+  21 {7 -3 8  4 1  10 0.95 0}   22 {7 -4 8  4 1  10 0.95 0}
+  23 {7 -5 8  1 1  10 0.95 2}   24 {7 -6 8  4 1  10 0.95 0}
+  25 {5 -2 8  1 1  10 0.95 1}   26 {7  0 8  8 2  10 0.95 0}
+  27 {7 -1 8  8 2  10 0.95 0}   28 {7 -2 8  8 2  10 0.95 0}
+  29 {7 -3 8  8 2  10 0.95 0}   30 {7 -4 8  1 1  50 0.95 2}
+  31 {7 -5 8  8 2  50 0.95 0}   32 {7 -6 8  8 2  50 0.95 0}
+  33 {3 -1 8  1 1  50 0.95 1}   34 {7  0 8 16 4  50 0.95 0}
+  35 {7 -1 8 16 4  50 0.95 0}   36 {7 -2 8 16 4  50 0.95 0}
+  37 {7 -3 8  1 1  50 0.95 2}   38 {7 -4 8 16 4  50 0.95 0}
+  39 {7 -5 8 16 4  50 0.95 0}   40 {7 -6 8 16 4 100 0.99 0}
+}
+proc continue_route {first last report} {
+  global route_schedule
+  file delete $report
+  detailed_route -single_step_dr -output_drc $report -verbose 1
+  for {set iteration $first} {$iteration <= $last} {incr iteration} {
+    if {![dict exists $route_schedule $iteration]} {
+      error "the second pass has no step for iteration $iteration"
+    }
+    lassign [dict get $route_schedule $iteration] size offset maze drc marker fixed decay ripup
+    puts "second pass: iteration $iteration"
+    drt::step_dr $size $offset $maze [expr {$drc * 8}] [expr {$marker * 32}] [expr {$fixed * 8}] \
+      $decay $ripup false
+    set left [detailed_route_num_drvs]
+    puts "second pass: iteration $iteration leaves $left markers"
+    if {!$left} {
+      break
+    }
+  }
+  drt::step_end
+  if {![file exists $report]} {
+    drt::check_drc -output_file $report
+  }
+}
+
+if {$first_markers && [info exists route_continue_iteration] && $route_continue_iteration > $route_end_iteration} {
   puts "detailed route: $first_markers markers after the first pass, second pass"
   file rename -force $reports/route_drc.rpt $reports/route_drc_first.rpt
-  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
-    -droute_end_iter $route_continue_iteration
+  continue_route [expr {$route_end_iteration + 1}] $route_continue_iteration $reports/route_drc.rpt
   set first_markers [count_markers $reports/route_drc.rpt]
 }
 
