@@ -19,15 +19,15 @@ proc count_markers {report} {
 # run of this stage on the same global route, and goes on from there.
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "1"}]
 if {$resume} {
+  # An earlier second pass left the first pass's report under its own name.
+  if {[file exists $reports/route_drc_first.rpt]} {
+    file rename -force $reports/route_drc_first.rpt $reports/route_drc.rpt
+  }
   if {![file exists $out_dir/9_route_first.odb] || ![file exists $reports/route_drc.rpt] ||
       [file mtime $out_dir/9_route_first.odb] < [file mtime $out_dir/8_grt.odb]} {
     error "ROUTE_RESUME: no first pass on this global route"
   }
   load_closing 9_route_first
-  # An earlier second pass left the first pass's report under its own name.
-  if {[file exists $reports/route_drc_first.rpt]} {
-    file rename -force $reports/route_drc_first.rpt $reports/route_drc.rpt
-  }
 } else {
   load_closing 8_grt
   if {![grt::have_routes]} {
