@@ -59,7 +59,7 @@ set first_markers [count_markers $reports/route_drc.rpt]
 # the costs of other nets' shapes, of markers and of fixed shapes, as
 # multiples of the router's shape cost (8) and marker cost (32), the marker
 # cost's decay, and the rip-up mode (0 markers only, 1 all nets in the
-# window, 2 nets near markers).
+# window, 2 nets near markers, 3 unrouted nets only).
 set route_schedule {
   15 {7 -5 8  2 1   4 0.95 0}   16 {7 -6 8  2 1   4 0.95 0}
   17 {7 -3 8  1 1   4 0.95 1}   18 {7  0 8  4 1   4 0.95 0}
@@ -79,6 +79,11 @@ proc continue_route {first last report} {
   global route_schedule
   file delete $report
   detailed_route -single_step_dr -output_drc $report -verbose 1
+  # A first step that routes only unrouted nets checks every window, so that
+  # the router knows the markers: stepped without it, the schedule saw none
+  # and ended at once.
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
+  puts "second pass: [detailed_route_num_drvs] markers found"
   for {set iteration $first} {$iteration <= $last} {incr iteration} {
     if {![dict exists $route_schedule $iteration]} {
       error "the second pass has no step for iteration $iteration"

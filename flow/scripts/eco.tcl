@@ -4,6 +4,9 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/closure.tcl
+if {[llength $block_views]} {
+  source flow/scripts/blocks.tcl
+}
 
 # -----------------------------------------------------------------------------
 # Extraction
@@ -353,6 +356,65 @@ proc size_macro_pin_nets {slew_limit load_limit {resize 1}} {
   return $count
 }
 
+# Hold repair puts delay cells on shared nets, and a later setup miss can run
+# through them: at the top of run R18 an SRAM's data input missed setup by
+# 0.090 ns at sign-off behind three sg13g2_dlygate4sd3_1 (0.65 to 0.79 ns
+# each at slow), which sizing for setup does not touch. Each delay cell on a
+# failing setup path at setup_corner is swapped for the next shorter one
+# while the worst hold slack at hold_corner stays above margin (ns) and the
+# path's slack improves; otherwise it is put back. Returns the swaps made.
+set delay_cell_steps {
+  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+}
+proc relieve_delay_cells {setup_corner hold_corner margin} {
+  global delay_cell_steps
+  set hold_scene [sta::find_scene $hold_corner]
+  set swaps 0
+  set tried {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -scenes $setup_corner -slack_max 0 \
+        -group_path_count 200 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+          continue
+        }
+        set inst [get_full_name $cell]
+        if {[dict exists $delay_cell_steps [get_property $cell ref_name]] && $inst ni $tried} {
+          lappend candidates $inst [get_full_name [$end endpoint]]
+        }
+      }
+    }
+    if {![llength $candidates]} {
+      break
+    }
+    foreach {inst endpoint} $candidates {
+      if {$inst in $tried} {
+        continue
+      }
+      lappend tried $inst
+      set before [get_property [get_cells $inst] ref_name]
+      set after [dict get $delay_cell_steps $before]
+      set slack [get_property [get_pins $endpoint] slack_max]
+      set hold [sta::time_sta_ui [sta::worst_slack_scene $hold_scene min]]
+      replace_cell $inst $after
+      set new_slack [get_property [get_pins $endpoint] slack_max]
+      set new_hold [sta::time_sta_ui [sta::worst_slack_scene $hold_scene min]]
+      if {$new_slack <= $slack || ($new_hold < $margin && $new_hold < $hold)} {
+        replace_cell $inst $before
+        puts [format "eco: %s kept as %s (setup %.3f to %.3f ns, worst hold %.3f to %.3f ns)" \
+          $inst $before $slack $new_slack $hold $new_hold]
+        continue
+      }
+      incr swaps
+      puts [format "eco: %s %s to %s, setup at %s %.3f to %.3f ns, worst hold %.3f ns" \
+        $inst $before $after $endpoint $slack $new_slack $new_hold]
+    }
+  }
+  return $swaps
+}
+
 if {![info exists eco_clock_sink_slew]} {
   set eco_clock_sink_slew 1e9
 }
@@ -373,6 +435,9 @@ if {[info exists eco_scan_link_distance]} {
 }
 if {[info exists eco_macro_pin_slew]} {
   incr failing [size_macro_pin_nets $eco_macro_pin_slew $eco_macro_pin_load 0]
+}
+if {[info exists eco_boundary_window]} {
+  incr failing
 }
 if {!$failing} {
   puts "eco: nothing to repair"
@@ -442,6 +507,12 @@ if {[info exists eco_clock_sink_distance]} {
   estimate_parasitics -placement
   read_extracted
 }
+if {[info exists eco_boundary_window]} {
+  balance_boundary_clocks slow $eco_boundary_window $eco_boundary_step $eco_boundary_buffer \
+    $eco_boundary_rounds
+  estimate_parasitics -placement
+  read_extracted
+}
 if {[info exists eco_scan_link_distance]} {
   buffer_long_scan_links $eco_scan_link_distance $eco_scan_link_slack $eco_scan_link_buffer
   estimate_parasitics -placement
@@ -467,6 +538,7 @@ read_extracted
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
+relieve_delay_cells slow fast $repair_hold_margin
 
 # Only new and resized cells move in legalization, so that the routes of
 # the others stay valid.
