@@ -141,6 +141,7 @@ $(eval $(call level,vsp_top,top,$(TILE_VIEWS),$(TOP_LAYOUTS)))
 $(vsp_top_DIR)/6_place.sum: $(SCRIPTS)/crossings.tcl
 $(vsp_top_DIR)/7_cts.sum:   $(SCRIPTS)/crossings.tcl $(SCRIPTS)/blocks.tcl
 $(vsp_top_DIR)/8_grt.sum:   $(SCRIPTS)/crossings.tcl $(SCRIPTS)/blocks.tcl
+$(vsp_top_DIR)/10_eco.sum:  $(SCRIPTS)/blocks.tcl $(SCRIPTS)/boundary.tcl
 
 top: top-place
 

@@ -237,3 +237,12 @@ set slice_rules {
 set eco_scan_link_distance 150
 set eco_scan_link_slack    0.3
 set eco_scan_link_buffer   sg13g2_buf_4
+
+# Clock pins whose slew at the slow corner exceeds eco_clock_sink_slew (ns)
+# get a buffer of their own beside them, as do pins farther than
+# eco_clock_sink_distance (um) from their net's driver: run R18's
+# sign-off read 156 ps against 150 at typical on u_vec.n_compare_reg and two
+# condition registers, which read 0.241 to 0.246 ns at slow; the next pin
+# read 0.202 ns.
+set eco_clock_sink_distance 450
+set eco_clock_sink_slew     0.21

@@ -298,3 +298,20 @@ set eco_scan_link_buffer   sg13g2_buf_4
 # 0.55 ns and outputs under 56 fF.
 set eco_macro_pin_slew 0.55
 set eco_macro_pin_load 0.056
+
+# Registers that exchange data with a tile are clocked within the window
+# (ns) of the tile's registers at the slow corner, the tile's taken as its
+# clock pin plus the insertion delay that its view gives. On R16's route
+# with R18's tile views, flat timing read the top's boundary registers
+# between 3.06 ns (the fetch copies' gated capture trees) and 3.75 ns (the
+# hub's select registers on one leaf), the tiles' registers between 3.27
+# and 3.48 ns, and a skew of 0.453 ns against the 0.300 ns that the
+# requirements allow. The ECO delays the tiles to the latest boundary
+# register less the window, and the early registers' tree nodes, or the
+# registers one by one, in steps of one buffer (about step ns at slow).
+# The window leaves about 0.14 ns for the spread of the tile's own tree
+# around the view's mean.
+set eco_boundary_window 0.16
+set eco_boundary_step   0.10
+set eco_boundary_buffer sg13g2_buf_4
+set eco_boundary_rounds 10

@@ -6,6 +6,7 @@ source flow/scripts/common.tcl
 source flow/scripts/closure.tcl
 if {[llength $block_views]} {
   source flow/scripts/blocks.tcl
+  source flow/scripts/boundary.tcl
 }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,260 @@
+# =============================================================================
+# boundary.tcl : clock skew between a top's registers and its blocks'
+# =============================================================================
+# Needs blocks.tcl (block_inside) and the ECO's read_extracted.
+
+# -----------------------------------------------------------------------------
+# Clock skew across the block boundary
+# -----------------------------------------------------------------------------
+
+# The top's registers that exchange data with a block, as a dict of their
+# clock pins' names to the block instances they exchange with: the worst
+# path, early and late, to each endpoint through a block's pins, as the
+# flat timing check finds its register pairs.
+proc boundary_registers {} {
+  global block_views
+  set blocks {}
+  foreach {block lef} $block_views {
+    lappend blocks {*}[get_cells -quiet -filter "ref_name == $block"]
+  }
+  set names [lmap inst $blocks {get_full_name $inst}]
+  set inputs {}
+  set outputs {}
+  foreach inst $blocks {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+  }
+  # A path that ends at a block's input does not pass through it. Path ends
+  # are valid only until the timer's next query, so each query's ends are
+  # read before the next.
+  set found {}
+  foreach side {max min} {
+    foreach through {-to -through} pins [list $inputs $outputs] {
+      foreach end [find_timing_paths $through $pins -path_delay $side \
+          -group_path_count 1000000 -endpoint_path_count 1] {
+        if {![$end is_check]} {
+          continue
+        }
+        set clock_path [$end target_clk_path]
+        if {$clock_path eq "NULL"} {
+          continue
+        }
+        set start [get_property $end startpoint]
+        set start_inst [get_full_name [$start instance]]
+        set capture [$clock_path pin]
+        set capture_inst [get_full_name [$capture instance]]
+        if {$start_inst in $names && $capture_inst ni $names} {
+          dict set found [get_full_name $capture] $start_inst 1
+        } elseif {$capture_inst in $names && $start_inst ni $names} {
+          if {![get_property $start is_register_clock]} {
+            set start [lindex [get_pins -quiet -of_objects [$start instance] -filter "is_register_clock == 1"] 0]
+          }
+          if {$start ne ""} {
+            dict set found [get_full_name $start] $capture_inst 1
+          }
+        }
+      }
+    }
+  }
+  dict for {pin blocks} $found {
+    dict set found $pin [dict keys $blocks]
+  }
+  return $found
+}
+
+# The clock tree below a net, as nodes (instances that pass the clock on)
+# with their input pin and the registers' clock pins that they reach.
+proc clock_tree_nodes {net {parent ""}} {
+  set nodes {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+        set output [$other getNet]
+      }
+    }
+    if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+      # The timer's names carry no escapes.
+      set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      lappend sinks $name
+      set ::clock_sink_iterms($name) $iterm
+      continue
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set below [clock_tree_nodes $output [$inst getName]]
+    lassign $below child_nodes child_sinks
+    lappend nodes [list [$inst getName] $iterm $child_sinks]
+    lappend nodes {*}$child_nodes
+    lappend sinks {*}$child_sinks
+  }
+  return [list $nodes $sinks]
+}
+
+# A buffer between an instance's clock input and the net that drives it,
+# placed beside the instance.
+proc delay_clock_input {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+}
+
+# Clock arrival at each block's registers (pin plus the view's insertion
+# delay) and at the top's boundary registers, at one corner, in ns.
+proc boundary_arrivals {corner registers} {
+  global block_views
+  set latencies [dict get [::clock_arrival::latencies] clk]
+  set top {}
+  dict for {pin corners} $latencies {
+    set name [get_full_name $pin]
+    if {[dict exists $registers $name]} {
+      dict set top $name [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  set blocks {}
+  foreach {block lef} $block_views {
+    set inside [block_inside [file rootname $lef]_$corner.lib]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $block} {
+        set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
+        set at [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner]]
+        dict set blocks [$inst getName] [expr {$at + $inside}]
+      }
+    }
+  }
+  return [list $top $blocks]
+}
+
+# Brings the top's registers that exchange data with a block within window
+# (ns) of the block's registers at the given corner, by delay only: a buffer
+# ahead of each block's branch buffer brings the blocks together and later
+# than the latest boundary register less the window, and a buffer ahead of
+# the highest tree node whose boundary registers are all early by more than
+# half a step (ns) delays them. Each round adds at most one buffer to each
+# place; rounds end when none is added. Returns the number of buffers.
+proc balance_boundary_clocks {corner window step master rounds} {
+  set registers [boundary_registers]
+  puts [format "eco: %d top registers exchange data with the blocks" [dict size $registers]]
+  set root [[ord::get_db_block] findBTerm clk]
+  set root [$root getNet]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [boundary_arrivals $corner $registers] top blocks
+    set latest [tcl::mathfunc::max {*}[dict values $top]]
+    set target [tcl::mathfunc::max {*}[dict values $blocks] [expr {$latest - $window}]]
+    set inserted 0
+
+    # Blocks: their branch buffers' clock inputs
+    dict for {name at} $blocks {
+      if {$target - $at >= 0.6 * $step} {
+        set pin [[[ord::get_db_block] findInst $name] findITerm clk]
+        set driver ""
+        foreach iterm [[$pin getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        delay_clock_input [$driver findITerm A] $master skewbuf_[incr added]
+        incr inserted
+        puts [format "eco: %s clocked %.3f ns before the target %.3f ns: %s" $name [expr {$target - $at}] $target skewbuf_$added]
+      }
+    }
+
+    # Registers: the highest node whose boundary registers all want delay
+    lassign [clock_tree_nodes $root] nodes
+    set taken {}
+    foreach node $nodes {
+      lassign $node name iterm sinks
+      set needs {}
+      foreach sink $sinks {
+        if {[dict exists $top $sink]} {
+          lappend needs [expr {$target - $window - [dict get $top $sink]}]
+        }
+      }
+      if {![llength $needs] || [tcl::mathfunc::min {*}$needs] < 0.6 * $step} {
+        continue
+      }
+      # Leave a node whose parent is taken
+      set covered 0
+      foreach other $taken {
+        if {[lsearch -exact [lindex $other 2] [lindex $sinks 0]] >= 0} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      lappend taken $node
+    }
+    foreach node $taken {
+      lassign $node name iterm sinks
+      delay_clock_input $iterm $master skewbuf_[incr added]
+      incr inserted
+      puts [format "eco: %s (%d registers, %d at the boundary) delayed by %s" $name [llength $sinks] \
+        [llength [lmap sink $sinks {expr {[dict exists $top $sink] ? 1 : [continue]}}]] skewbuf_$added]
+    }
+
+    # Registers that no taken node covers, one by one
+    set covered {}
+    foreach node $taken {
+      foreach sink [lindex $node 2] {
+        dict set covered $sink 1
+      }
+    }
+    dict for {sink at} $top {
+      if {[dict exists $covered $sink] || $target - $window - $at < 0.6 * $step} {
+        continue
+      }
+      if {![info exists ::clock_sink_iterms($sink)]} {
+        error "no clock pin $sink on the tree from the clock port"
+      }
+      delay_clock_input $::clock_sink_iterms($sink) $master skewbuf_[incr added]
+      incr inserted
+      puts [format "eco: %s %.3f ns early, delayed by %s" $sink [expr {$target - $window - $at}] skewbuf_$added]
+    }
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+    read_extracted
+  }
+  lassign [boundary_arrivals $corner $registers] top blocks
+  set early [tcl::mathfunc::min {*}[dict values $top]]
+  set late [tcl::mathfunc::max {*}[dict values $top]]
+  set ranked [lsort -real -stride 2 -index 1 $top]
+  foreach {pin at} [concat [lrange $ranked 0 9] [lrange $ranked end-9 end]] {
+    puts [format "eco: boundary register %s %.3f ns" $pin $at]
+  }
+  puts [format "eco: boundary registers %.3f to %.3f ns, blocks %s (%s), %d buffers" $early $late \
+    [join [lmap {name at} $blocks {format "%s %.3f" $name $at}] ", "] $corner $added]
+  return $added
+}
