@@ -309,9 +309,12 @@ set eco_macro_pin_load 0.056
 # requirements allow. The ECO delays the tiles to the latest boundary
 # register less the window, and the early registers' tree nodes, or the
 # registers one by one, in steps of one buffer (about step ns at slow).
-# The window leaves about 0.14 ns for the spread of the tile's own tree
-# around the view's mean.
-set eco_boundary_window 0.16
+# A register is delayed only while it is early by more than 0.6 step, so
+# the window of 0.12 ns holds the top's boundary registers within about
+# 0.18 ns of the view's mean, and leaves the rest of the 0.300 ns to the
+# tile's boundary registers, which flat timing of R16's route with R18's
+# tile read within about 0.09 ns of that mean.
+set eco_boundary_window 0.12
 set eco_boundary_step   0.10
 set eco_boundary_buffer sg13g2_buf_4
 set eco_boundary_rounds 10
