@@ -374,33 +374,34 @@ proc relieve_delay_cells {setup_corner hold_corner margin} {
   set swaps 0
   set tried {}
   for {set round 1} {$round <= 3} {incr round} {
+    # Instances and endpoints as objects: names with brackets would be read
+    # as patterns.
     set candidates {}
     foreach end [find_timing_paths -path_delay max -scenes $setup_corner -slack_max 0 \
         -group_path_count 200 -endpoint_path_count 1] {
       foreach pin [[$end path] pins] {
-        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        # Ports have no instance.
+        if {[catch {$pin instance} cell] || $cell eq "NULL"} {
           continue
         }
         set inst [get_full_name $cell]
-        if {[dict exists $delay_cell_steps [get_property $cell ref_name]] && $inst ni $tried} {
-          lappend candidates $inst [get_full_name [$end endpoint]]
+        if {[dict exists $delay_cell_steps [[$cell cell] name]] && $inst ni $tried} {
+          lappend candidates $cell [get_property $end endpoint]
+          lappend tried $inst
         }
       }
     }
     if {![llength $candidates]} {
       break
     }
-    foreach {inst endpoint} $candidates {
-      if {$inst in $tried} {
-        continue
-      }
-      lappend tried $inst
-      set before [get_property [get_cells $inst] ref_name]
+    foreach {cell endpoint} $candidates {
+      set inst [get_full_name $cell]
+      set before [[$cell cell] name]
       set after [dict get $delay_cell_steps $before]
-      set slack [get_property [get_pins $endpoint] slack_max]
+      set slack [get_property $endpoint slack_max]
       set hold [sta::time_sta_ui [sta::worst_slack_scene $hold_scene min]]
       replace_cell $inst $after
-      set new_slack [get_property [get_pins $endpoint] slack_max]
+      set new_slack [get_property $endpoint slack_max]
       set new_hold [sta::time_sta_ui [sta::worst_slack_scene $hold_scene min]]
       if {$new_slack <= $slack || ($new_hold < $margin && $new_hold < $hold)} {
         replace_cell $inst $before
@@ -410,7 +411,7 @@ proc relieve_delay_cells {setup_corner hold_corner margin} {
       }
       incr swaps
       puts [format "eco: %s %s to %s, setup at %s %.3f to %.3f ns, worst hold %.3f ns" \
-        $inst $before $after $endpoint $slack $new_slack $new_hold]
+        $inst $before $after [get_full_name $endpoint] $slack $new_slack $new_hold]
     }
   }
   return $swaps
