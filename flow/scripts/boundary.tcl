@@ -154,43 +154,118 @@ proc boundary_arrivals {corner registers} {
 }
 
 # Brings the top's registers that exchange data with a block within window
-# (ns) of the block's registers at the given corner, by delay only: a buffer
-# ahead of each block's branch buffer brings the blocks together and later
-# than the latest boundary register less the window, and a buffer ahead of
-# the highest tree node whose boundary registers are all early by more than
-# half a step (ns) delays them. Each round adds at most one buffer to each
-# place; rounds end when none is added. Returns the number of buffers.
+# (ns) of the block's registers at the given corner, in three phases:
+#
+# 1. Late registers: the tree buffers above a boundary register that is
+#    later than every block by more than the window are sized up one step a
+#    round, where no boundary register below them is early. Sizing keeps
+#    every net's pins, so the extracted parasitics stay valid.
+# 2. Blocks: buffers between each block's branch buffer and its clock pin,
+#    one a round, until the block is clocked within 0.6 step of the target,
+#    the latest boundary register less the window. The trunk from the root
+#    buffer to the branch buffers keeps its pins: run R19's first ECO put
+#    the buffers ahead of the branch buffers, the trunk was routed again,
+#    and its wire to one tile read 1.07 ns at slow against 0.40 before.
+# 3. Early registers: a buffer ahead of the highest tree node whose
+#    boundary registers are all early by more than 0.6 step, or ahead of a
+#    register's clock pin, one a round.
+#
+# Nets whose pins change keep their extracted parasitics for the pins that
+# stay (the new pin has no wire in them); new nets are estimated from the
+# placement. Returns the number of buffers added and cells resized.
 proc balance_boundary_clocks {corner window step master rounds} {
   set registers [boundary_registers]
   puts [format "eco: %d top registers exchange data with the blocks" [dict size $registers]]
-  set root [[ord::get_db_block] findBTerm clk]
-  set root [$root getNet]
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
   set added 0
+  set resized 0
+
+  # 1. Late registers
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [boundary_arrivals $corner $registers] top blocks
+    # The blocks are only ever delayed, so a register is late against the
+    # latest block.
+    set early_edge [expr {[tcl::mathfunc::max {*}[dict values $blocks]] - $window}]
+    set late_edge [expr {[tcl::mathfunc::max {*}[dict values $blocks]] + $window}]
+    lassign [clock_tree_nodes $root] nodes
+    set changed 0
+    foreach node $nodes {
+      lassign $node name iterm sinks
+      set inst [$iterm getInst]
+      set kind [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $kind]} {
+        continue
+      }
+      set late 0
+      set room 1e9
+      foreach sink $sinks {
+        if {[dict exists $top $sink]} {
+          set at [dict get $top $sink]
+          if {$at > $late_edge} {
+            set late 1
+          }
+          set room [expr {min($room, $at - $early_edge)}]
+        }
+      }
+      if {!$late || $room < $step} {
+        continue
+      }
+      set bigger [next_size $kind 1]
+      if {$bigger eq ""} {
+        continue
+      }
+      # By the database, since the timer would read brackets in the name as
+      # a pattern
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      incr resized
+      incr changed
+      puts [format "eco: %s %s to %s (%d registers below)" $name $kind $bigger [llength $sinks]]
+    }
+    if {!$changed} {
+      break
+    }
+  }
+
+  # 2. Blocks
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [boundary_arrivals $corner $registers] top blocks
     set latest [tcl::mathfunc::max {*}[dict values $top]]
     set target [tcl::mathfunc::max {*}[dict values $blocks] [expr {$latest - $window}]]
     set inserted 0
-
-    # Blocks: their branch buffers' clock inputs
     dict for {name at} $blocks {
       if {$target - $at >= 0.6 * $step} {
-        set pin [[[ord::get_db_block] findInst $name] findITerm clk]
-        set driver ""
-        foreach iterm [[$pin getNet] getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+        # Each buffer drives the block's clock pin, as the branch buffer did,
+        # and is of the branch buffer's size.
+        set pin [[$block findInst $name] findITerm clk]
+        set branch $master
+        foreach other [[$pin getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set branch [[[$other getInst] getMaster] getName]
           }
         }
-        delay_clock_input [$driver findITerm A] $master skewbuf_[incr added]
+        delay_clock_input $pin $branch skewbuf_[incr added]
         incr inserted
-        puts [format "eco: %s clocked %.3f ns before the target %.3f ns: %s" $name [expr {$target - $at}] $target skewbuf_$added]
+        puts [format "eco: %s clocked %.3f ns before the target %.3f ns: %s" $name [expr {$target - $at}] \
+          $target skewbuf_$added]
       }
     }
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+    read_extracted
+  }
 
-    # Registers: the highest node whose boundary registers all want delay
+  # 3. Early registers
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [boundary_arrivals $corner $registers] top blocks
+    set latest [tcl::mathfunc::max {*}[dict values $top]]
+    set target [tcl::mathfunc::max {*}[dict values $blocks] [expr {$latest - $window}]]
+    set inserted 0
     lassign [clock_tree_nodes $root] nodes
     set taken {}
+    set covered {}
     foreach node $nodes {
       lassign $node name iterm sinks
       set needs {}
@@ -202,18 +277,14 @@ proc balance_boundary_clocks {corner window step master rounds} {
       if {![llength $needs] || [tcl::mathfunc::min {*}$needs] < 0.6 * $step} {
         continue
       }
-      # Leave a node whose parent is taken
-      set covered 0
-      foreach other $taken {
-        if {[lsearch -exact [lindex $other 2] [lindex $sinks 0]] >= 0} {
-          set covered 1
-          break
-        }
-      }
-      if {$covered} {
+      # Nodes come before the nodes below them.
+      if {[dict exists $covered [lindex $sinks 0]]} {
         continue
       }
       lappend taken $node
+      foreach sink $sinks {
+        dict set covered $sink 1
+      }
     }
     foreach node $taken {
       lassign $node name iterm sinks
@@ -221,14 +292,6 @@ proc balance_boundary_clocks {corner window step master rounds} {
       incr inserted
       puts [format "eco: %s (%d registers, %d at the boundary) delayed by %s" $name [llength $sinks] \
         [llength [lmap sink $sinks {expr {[dict exists $top $sink] ? 1 : [continue]}}]] skewbuf_$added]
-    }
-
-    # Registers that no taken node covers, one by one
-    set covered {}
-    foreach node $taken {
-      foreach sink [lindex $node 2] {
-        dict set covered $sink 1
-      }
     }
     dict for {sink at} $top {
       if {[dict exists $covered $sink] || $target - $window - $at < 0.6 * $step} {
@@ -247,14 +310,14 @@ proc balance_boundary_clocks {corner window step master rounds} {
     estimate_parasitics -placement
     read_extracted
   }
+
   lassign [boundary_arrivals $corner $registers] top blocks
-  set early [tcl::mathfunc::min {*}[dict values $top]]
-  set late [tcl::mathfunc::max {*}[dict values $top]]
   set ranked [lsort -real -stride 2 -index 1 $top]
   foreach {pin at} [concat [lrange $ranked 0 9] [lrange $ranked end-9 end]] {
     puts [format "eco: boundary register %s %.3f ns" $pin $at]
   }
-  puts [format "eco: boundary registers %.3f to %.3f ns, blocks %s (%s), %d buffers" $early $late \
-    [join [lmap {name at} $blocks {format "%s %.3f" $name $at}] ", "] $corner $added]
-  return $added
+  puts [format "eco: boundary registers %.3f to %.3f ns, blocks %s (%s), %d buffers, %d cells resized" \
+    [lindex $ranked 1] [lindex $ranked end] \
+    [join [lmap {name at} $blocks {format "%s %.3f" $name $at}] ", "] $corner $added $resized]
+  return [expr {$added + $resized}]
 }

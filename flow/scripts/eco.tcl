@@ -104,6 +104,13 @@ foreach {layer adjustment x0 y0 x1 y1} $route_region_adjustment {
 }
 report_closing eco_before extracted
 
+# Clock nets that the ECO routes again keep to the upper layers: at the
+# top of run R19 the trunk from the tiles' root buffer, routed again on all
+# layers, came out at 0.877 pF and 4.1 kohm against 0.588 pF and 1.9 kohm.
+if {[info exists eco_clock_layers]} {
+  set_routing_layers -signal $signal_layers -clock $eco_clock_layers
+}
+
 # A register that the tree builder hung on a branch net far from the net's
 # driver gets its clock over a long wire: at the top of run R14,
 # u_vertex_in.beat_valid_reg sat 810 um from its branch buffer and read a
