@@ -318,6 +318,7 @@ set eco_boundary_window 0.12
 set eco_boundary_step   0.10
 set eco_boundary_buffer sg13g2_buf_4
 set eco_boundary_rounds 10
+set eco_boundary_resize 0
 
 # Layers of the clock nets that the ECO routes again (see eco.tcl).
 set eco_clock_layers Metal4-Metal5

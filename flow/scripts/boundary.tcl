@@ -159,7 +159,10 @@ proc boundary_arrivals {corner registers} {
 # 1. Late registers: the tree buffers above a boundary register that is
 #    later than every block by more than the window are sized up one step a
 #    round, where no boundary register below them is early. Sizing keeps
-#    every net's pins, so the extracted parasitics stay valid.
+#    every net's pins, so the extracted parasitics stay valid. On R16's top
+#    (run R19) the 76 larger buffers overlapped wires of nets that the ECO
+#    does not route again, and its route kept 6 Metal1 markers beside them,
+#    so the top leaves this phase out (resize 0).
 # 2. Blocks: buffers between each block's branch buffer and its clock pin,
 #    one a round, until the block is clocked within 0.6 step of the target,
 #    the latest boundary register less the window. The trunk from the root
@@ -173,7 +176,7 @@ proc boundary_arrivals {corner registers} {
 # Nets whose pins change keep their extracted parasitics for the pins that
 # stay (the new pin has no wire in them); new nets are estimated from the
 # placement. Returns the number of buffers added and cells resized.
-proc balance_boundary_clocks {corner window step master rounds} {
+proc balance_boundary_clocks {corner window step master rounds {resize 1}} {
   set registers [boundary_registers]
   puts [format "eco: %d top registers exchange data with the blocks" [dict size $registers]]
   set block [ord::get_db_block]
@@ -181,8 +184,8 @@ proc balance_boundary_clocks {corner window step master rounds} {
   set added 0
   set resized 0
 
-  # 1. Late registers
-  for {set round 1} {$round <= $rounds} {incr round} {
+  # 1. Late registers (resize 0 leaves them)
+  for {set round 1} {$resize && $round <= $rounds} {incr round} {
     lassign [boundary_arrivals $corner $registers] top blocks
     # The blocks are only ever delayed, so a register is late against the
     # latest block.

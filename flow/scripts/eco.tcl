@@ -518,7 +518,7 @@ if {[info exists eco_clock_sink_distance]} {
 }
 if {[info exists eco_boundary_window]} {
   balance_boundary_clocks slow $eco_boundary_window $eco_boundary_step $eco_boundary_buffer \
-    $eco_boundary_rounds
+    $eco_boundary_rounds $eco_boundary_resize
   estimate_parasitics -placement
   read_extracted
 }
