@@ -110,12 +110,14 @@ proc clock_tree_nodes {net {parent ""}} {
 }
 
 # A buffer between an instance's clock input and the net that drives it,
-# placed beside the instance.
+# placed at the pin: placed at a tile's origin, run R19's third top ECO put
+# the tiles' delay buffers about 1,400 um from their clock pins.
 proc delay_clock_input {iterm master name} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
