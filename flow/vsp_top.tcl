@@ -319,6 +319,14 @@ set eco_boundary_step   0.10
 set eco_boundary_buffer sg13g2_buf_4
 set eco_boundary_rounds 10
 set eco_boundary_resize 0
+# A delay buffer goes only on a clock net that spans at most this (um),
+# since the ECO routes that net again (see boundary.tcl).
+set eco_boundary_max_span 120
 
 # Layers of the clock nets that the ECO routes again (see eco.tcl).
 set eco_clock_layers Metal4-Metal5
+
+# Delay cells on setup paths with less than this slack (ns) at the ECO are
+# swapped for shorter ones where hold allows: the SRAM data input's path of
+# run R18 read met in the ECO and -0.090 ns at sign-off.
+set eco_relief_slack 0.2

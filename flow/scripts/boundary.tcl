@@ -129,6 +129,57 @@ proc delay_clock_input {iterm master name} {
   $iterm connect $output
 }
 
+# Half-perimeter of a net's pins, in um.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+}
+
+# A buffer between a tree node's clock output and the net it drives, placed
+# at the output pin.
+proc delay_clock_output {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [odb::dbNet_create $block ${name}_in]
+  $input setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $input
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+}
+
+# The clock output of a tree node
+proc clock_output {inst} {
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+      return $other
+    }
+  }
+  return ""
+}
+
 # Clock arrival at each block's registers (pin plus the view's insertion
 # delay) and at the top's boundary registers, at one corner, in ns.
 proc boundary_arrivals {corner registers} {
@@ -171,14 +222,15 @@ proc boundary_arrivals {corner registers} {
 #    buffer to the branch buffers keeps its pins: run R19's first ECO put
 #    the buffers ahead of the branch buffers, the trunk was routed again,
 #    and its wire to one tile read 1.07 ns at slow against 0.40 before.
-# 3. Early registers: a buffer ahead of the highest tree node whose
-#    boundary registers are all early by more than 0.6 step, or ahead of a
-#    register's clock pin, one a round.
+# 3. Early registers: a buffer at the highest tree node whose boundary
+#    registers are all early by more than 0.6 step, ahead of it or after
+#    it, whichever net is the shorter and spans at most max_span um, or
+#    ahead of a register's clock pin, one a round.
 #
 # Nets whose pins change keep their extracted parasitics for the pins that
 # stay (the new pin has no wire in them); new nets are estimated from the
 # placement. Returns the number of buffers added and cells resized.
-proc balance_boundary_clocks {corner window step master rounds {resize 1}} {
+proc balance_boundary_clocks {corner window step master rounds {resize 1} {max_span 1e9}} {
   set registers [boundary_registers]
   puts [format "eco: %d top registers exchange data with the blocks" [dict size $registers]]
   set block [ord::get_db_block]
@@ -286,14 +338,28 @@ proc balance_boundary_clocks {corner window step master rounds {resize 1}} {
       if {[dict exists $covered [lindex $sinks 0]]} {
         continue
       }
-      lappend taken $node
+      # The buffer goes on the side whose net is the shorter, and only where
+      # that net spans at most max_span um: the ECO routes that net again,
+      # and in run R19's fourth top ECO a leaf net of 0.197 pF routed again
+      # to a buffer ahead of a clock gate read 0.387 pF (0.68 ns at slow).
+      set output [clock_output [$iterm getInst]]
+      set in_span [net_span [$iterm getNet]]
+      set out_span [expr {$output eq "" ? 1e9 : [net_span [$output getNet]]}]
+      if {min($in_span, $out_span) > $max_span} {
+        continue
+      }
+      lappend taken [list {*}$node [expr {$out_span < $in_span ? $output : ""}]]
       foreach sink $sinks {
         dict set covered $sink 1
       }
     }
     foreach node $taken {
-      lassign $node name iterm sinks
-      delay_clock_input $iterm $master skewbuf_[incr added]
+      lassign $node name iterm sinks output
+      if {$output ne ""} {
+        delay_clock_output $output $master skewbuf_[incr added]
+      } else {
+        delay_clock_input $iterm $master skewbuf_[incr added]
+      }
       incr inserted
       puts [format "eco: %s (%d registers, %d at the boundary) delayed by %s" $name [llength $sinks] \
         [llength [lmap sink $sinks {expr {[dict exists $top $sink] ? 1 : [continue]}}]] skewbuf_$added]
@@ -304,6 +370,9 @@ proc balance_boundary_clocks {corner window step master rounds {resize 1}} {
       }
       if {![info exists ::clock_sink_iterms($sink)]} {
         error "no clock pin $sink on the tree from the clock port"
+      }
+      if {[net_span [$::clock_sink_iterms($sink) getNet]] > $max_span} {
+        continue
       }
       delay_clock_input $::clock_sink_iterms($sink) $master skewbuf_[incr added]
       incr inserted

@@ -367,15 +367,16 @@ proc size_macro_pin_nets {slew_limit load_limit {resize 1}} {
 # Hold repair puts delay cells on shared nets, and a later setup miss can run
 # through them: at the top of run R18 an SRAM's data input missed setup by
 # 0.090 ns at sign-off behind three sg13g2_dlygate4sd3_1 (0.65 to 0.79 ns
-# each at slow), which sizing for setup does not touch. Each delay cell on a
-# failing setup path at setup_corner is swapped for the next shorter one
-# while the worst hold slack at hold_corner stays above margin (ns) and the
+# each at slow), which sizing for setup does not touch; the ECO had read
+# that path as met on its estimate. Each delay cell on a setup path at
+# setup_corner with less than slack_limit (ns) of slack is swapped for the
+# next shorter one while the worst hold slack at hold_corner stays above margin (ns) and the
 # path's slack improves; otherwise it is put back. Returns the swaps made.
 set delay_cell_steps {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
   sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
 }
-proc relieve_delay_cells {setup_corner hold_corner margin} {
+proc relieve_delay_cells {setup_corner hold_corner margin {slack_limit 0}} {
   global delay_cell_steps
   set hold_scene [sta::find_scene $hold_corner]
   set swaps 0
@@ -384,7 +385,7 @@ proc relieve_delay_cells {setup_corner hold_corner margin} {
     # Instances and endpoints as objects: names with brackets would be read
     # as patterns.
     set candidates {}
-    foreach end [find_timing_paths -path_delay max -scenes $setup_corner -slack_max 0 \
+    foreach end [find_timing_paths -path_delay max -scenes $setup_corner -slack_max $slack_limit \
         -group_path_count 200 -endpoint_path_count 1] {
       foreach pin [[$end path] pins] {
         # Ports have no instance.
@@ -518,7 +519,7 @@ if {[info exists eco_clock_sink_distance]} {
 }
 if {[info exists eco_boundary_window]} {
   balance_boundary_clocks slow $eco_boundary_window $eco_boundary_step $eco_boundary_buffer \
-    $eco_boundary_rounds $eco_boundary_resize
+    $eco_boundary_rounds $eco_boundary_resize $eco_boundary_max_span
   estimate_parasitics -placement
   read_extracted
 }
@@ -547,7 +548,10 @@ read_extracted
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin
-relieve_delay_cells slow fast $repair_hold_margin
+if {![info exists eco_relief_slack]} {
+  set eco_relief_slack 0
+}
+relieve_delay_cells slow fast $repair_hold_margin $eco_relief_slack
 
 # Only new and resized cells move in legalization, so that the routes of
 # the others stay valid.
