@@ -121,6 +121,16 @@ R18   ``vsp_top``, 6d6a117 (R16's    ECO and    0.006     0.000     0.025      -
       route, R17's tile views)       final
 R18   ``vsp_top``, 0b60152 (R16's    ECO and    -0.109    -0.135    0.025      --                 0       --
       route, R18's tile views)       final
+R19   ``vsp_tile``, 6adbd02 (R18's   detailed   --        --        --         --                 66      --
+      first pass, second pass)       route,
+                                     second
+                                     pass
+R19   ``vsp_tile``, 2fb8f5b          ECO        -0.690    -10.873   met        --                 66      --
+                                     (passed
+                                     on) and
+                                     final
+R19   ``vsp_top``, 2fb8f5b (R16's    ECO and    -0.021    --        0.038      --                 0       --
+      route, R19's tile views)       final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -149,4 +159,5 @@ R15  ``r15_fitted_estimate.rst``
 R16  ``r16_tile_density_top_gap.rst``
 R17  ``r17_table_bits.rst`` (and R16's top)
 R18  ``r18_rtl_check_eco.rst``
+R19  ``r19_second_pass_boundary.rst``
 ===  ============================================

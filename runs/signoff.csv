@@ -5,24 +5,24 @@ vsp_tile,core_area_um2,1.13224e+06
 vsp_tile,die_area_um2,1.1411e+06
 vsp_tile,excepted_endpoints,0
 vsp_tile,exceptions,2
-vsp_tile,hold_slack_ns,0.034863
+vsp_tile,hold_slack_ns,0.034866
 vsp_tile,period_ns,7.5
-vsp_tile,power_mw,16.2986
-vsp_tile,setup_slack_ns,-0.693388
+vsp_tile,power_mw,16.2995
+vsp_tile,setup_slack_ns,-0.686621
 vsp_tile,synth_cells,49048
 vsp_tile,timed_endpoints,32977
-vsp_tile,wire_length_um,2.96491e+06
+vsp_tile,wire_length_um,2.96632e+06
 vsp_top,bench_cycles_per_vertex,20.36
-vsp_top,cell_area_um2,289979
+vsp_top,cell_area_um2,289769
 vsp_top,core_area_um2,7.12206e+06
 vsp_top,die_area_um2,7.12745e+06
 vsp_top,excepted_endpoints,7098
 vsp_top,exceptions,11
-vsp_top,hold_slack_ns,0.037825
+vsp_top,hold_slack_ns,0.041641
 vsp_top,max_delays_ns,47.5
 vsp_top,period_ns,7.5
-vsp_top,power_mw,29.2859
-vsp_top,setup_slack_ns,-0.089874
+vsp_top,power_mw,94.7548
+vsp_top,setup_slack_ns,-0.009859
 vsp_top,synth_cells,8589
 vsp_top,timed_endpoints,21138
-vsp_top,wire_length_um,3.28071e+06
+vsp_top,wire_length_um,3.27807e+06

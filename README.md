@@ -10,22 +10,27 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top GDS, run R16's route with run R18's ECO and the tile of run R18](runs/images/vsp_top_final.png)
+![Top GDS, run R16's route with run R19's ECO and the tile of run R19](runs/images/vsp_top_final.png)
 
 The design is **not signed off**. Both levels go through the whole flow
-to GDS and through `signoff run`, dirty. The tile (run R18) ends its
-detailed route after iteration 14 with 644 router markers, which its DRC
-(108 results) and LVS (90 shorts) show, and misses setup by 0.693 ns at the slow corner. The top (run R16's route with run R18's
-ECO, on R18's tile views) routes without a marker or antenna miss and
-meets hold, clock slew and the SRAM pins' limits at sign-off, but misses
-setup by 0.090 ns on 2 endpoints (an SRAM data input behind three
-hold-delay cells). The databases, GDS and views below are these, and
-`signoff/pending` lists every miss with its figure.
+to GDS and through `signoff run`, dirty. The tile (run R19) is R18's
+placement and first detailed pass taken up again by a second pass of the
+router to iteration 40: 66 router markers are left (R18: 644), all in
+one strip at the west edge of column `s`, which its routing check and
+LVS (25 shorts) show, and it misses setup by 0.687 ns at the slow corner.
+The top (run R16's route with run R19's ECO, on R19's tile views) routes
+without a marker or antenna miss, meets hold and the SRAM pins' limits at
+sign-off, and misses setup by 0.010 ns on 1 endpoint (the scan-enable
+input to a tile). Its ECO now balances the clocks of the registers that
+exchange data with the tiles: flat timing reads 0.360 ns of register
+skew across the boundary at the slow corner on one pair (R18: 0.453 ns,
+257 pairs over 0.300 ns). The databases, GDS and views below are these,
+and `signoff/pending` lists every miss with its figure.
 
-Runs R15 to R18 changed the flow and the RTL for the causes that R14
+Runs R15 to R19 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
-`runs/r16_tile_density_top_gap.rst`, `runs/r17_table_bits.rst` and
-`runs/r18_rtl_check_eco.rst`):
+`runs/r16_tile_density_top_gap.rst`, `runs/r17_table_bits.rst`,
+`runs/r18_rtl_check_eco.rst` and `runs/r19_second_pass_boundary.rst`):
 
 - The wire estimate before extraction takes Metal3's and Metal5's
   capacitance fitted to the kit's extraction and scales each layer by the
@@ -61,6 +66,17 @@ showed (records `runs/r15_fitted_estimate.rst`,
 - Tile ECO (R18): a routed database that kept markers is passed on
   unrepaired, since the ECO's short route of its nets made R18's tile
   worse (1,308 markers and -1.593 ns, against 644 and -0.697 ns).
+- Tile route (R19): a first pass that ends with markers is taken up
+  again on its own wires by a second pass in the router's single-step
+  mode, with the router's own schedule from the iteration after the first
+  pass's last (15 to 40); R18's 644 markers fell to 66 in 3 hours 45
+  minutes on twelve threads.
+- Top ECO (R19): the tiles are delayed by buffers between their branch
+  buffers and clock pins, and early boundary registers by buffers at the
+  highest tree node (or register) that holds only early ones, on nets of
+  at most 120 um, which the ECO routes again on Metal4 and Metal5; delay
+  cells on near-critical paths are swapped for shorter ones where hold
+  allows.
 
 ## RTL freeze
 
@@ -81,42 +97,43 @@ finding or a failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. The landed databases are run R18's tile and
-run R16's top with run R18's ECO. The tile was made by `make tile` from
-synthesis to GDS and views: synthesis to global route with the RTL and
-flow of commit 9ead1df, the detailed route with the flow of 8e03102 (between
-them only the ECO stage's script, settings and stamp changed), and the ECO,
-finishing stage, GDS and views with the flow of commit 0b60152. The top
-is R16's routed database (`9_route.odb`, flow of commit 5b79467 on R14's
-tile abstract, which is the same file as R18's), taken through the ECO,
-finishing, stream and view scripts of commit 0b60152 on R18's tile views
-and GDS; those scripts were run directly, since `make` would have rebuilt
-the top from its floorplan on the changed tile Liberty. The sign-off
-figures come from `signoff run --record` of both levels on those
-databases (configuration of this commit), run without the DRC, and from
-a DRC run of the tile apart (`--only drc`, eight jobs); the top's DRC on
-this GDS (`--only drc`, six jobs) had not finished at landing. The own scripts
-ran on the same databases (`make own-checks`). CI (`bash .ci/run`) is run on a clean clone before each landing; its last result is given at the end of the Status section.
+table is `runs/runs.rst`. The landed databases are run R19's tile and
+run R16's top with run R19's ECO. The tile was made by `make` in three
+steps: synthesis to global route and the detailed route's first pass are
+run R18's (RTL and flow of commit 9ead1df, first pass with the flow of
+8e03102); the second pass ran with the flow of commit 6adbd02 on that
+first pass (`ROUTE_RESUME=1`, twelve threads); the ECO, finishing stage,
+GDS and views ran with the flow of commit 2fb8f5b (`make tile`). The top
+is R16's routed database (`9_route.odb`, flow of commit 5b79467), taken
+through the ECO, finishing, stream and view scripts of commit 2fb8f5b on
+R19's tile views and GDS; those scripts were run directly, since `make`
+would have rebuilt the top from its floorplan on the changed tile
+Liberty. The sign-off figures come from `signoff run --record` of both
+levels on those databases (every check but the DRC, eight jobs) and from
+a DRC run of the tile apart (`--only drc`); the top's DRC was not run on
+this GDS. The own scripts ran on the same databases (`make own-checks`).
+CI (`bash .ci/run`) is run on a clean clone before each landing; its
+last result is given at the end of the Status section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | R18 sign-off runs of both levels |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R18 sign-off run of the top |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R18 sign-off run of the tile |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R19 sign-off runs of both levels |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R19 sign-off run of the top |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R19 sign-off run of the tile |
 | Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.660 ns (TNS -11.045, 30 endpoints), hold met, on the fitted estimate (R18); -0.411 ns in R17 | R18, open |
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.215 ns (TNS -4.081, 51 endpoints), hold met, on the fitted estimate | R16, open |
 | Global route overflow | none | 0 at both levels in every route taken on | R16, R18 |
-| Tile detailed route | no marker | 644 markers after iteration 14, passed on by the ECO; 50 antenna nets (no antenna round after a route with markers) | R18, open |
+| Tile detailed route | no marker | 66 markers after a second pass to iteration 40 (644 after the first pass's iteration 14), all at the west edge of column `s`, passed on by the ECO; 49 antenna nets (no antenna round after a route with markers) | R19, open |
 | Top detailed route | no marker | 0 markers; 171, 25 and 4 antenna nets repaired in three rounds, none left | R16 |
-| Tile slack, extracted at maximum RC | no negative slack | setup -0.697 ns (flow), -0.693 ns (sign-off, func slow, 65 endpoints, worst from the scalar operand to the table registers); hold met | R18, open |
-| Top slack, extracted at maximum RC | no negative slack | setup -0.109 ns (flow), -0.090 ns (sign-off, func slow, 2 endpoints, into an SRAM data input behind three hold-delay cells); hold +0.025 ns (flow), +0.038 ns (sign-off); on R17's tile views the same ECO met setup at sign-off (+0.011 ns) | R18 ECO on R16's route, R18's tile views |
-| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.453 ns at slow, 0.221 ns at fast | R18, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.47% VDD, 0.45% VSS; top's own 0.82% VDD, 0.68% VSS; 1.29% VDD and 1.13% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates |
-| DRC, LVS | clean | tile: 90 LVS shorts and 108 DRC results (M2.b 95, M3.b 8, M2.a 4, M4.b 1), all at the route markers (R18); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R18, R16, open |
-| Antennas | clean | tile: 50 nets; top: none | R18, open |
-| Netlist against RTL | equal | passes at both levels (R17's tile failed it; see the record of R18) | R18 |
+| Tile slack, extracted at maximum RC | no negative slack | setup -0.690 ns (flow), -0.687 ns (sign-off, func slow, 62 endpoints, worst from the scalar operand to the table registers); hold met | R19, open |
+| Top slack, extracted at maximum RC | no negative slack | setup -0.021 ns (flow, 2 endpoints), -0.010 ns (sign-off, func slow, 1 endpoint, the scan-enable input into a tile); hold +0.038 ns at fast (flow), +0.042 ns (sign-off) | R19 ECO on R16's route, R19's tile views, open |
+| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.360 ns at slow on 1 of 2,554 register pairs (R18: 0.453 ns, 257 pairs over 0.300 ns), 0.198 ns at fast | R19, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.47% VDD, 0.45% VSS; top's own 0.82% VDD, 0.68% VSS; 1.29% VDD and 1.13% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates, R19 |
+| DRC, LVS | clean | tile: 25 LVS shorts and 5 DRC results (M2.b 4, M3.b 1), all at the route markers (R19); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R19, R16, open |
+| Antennas | clean | tile: 49 nets; top: none | R19, open |
+| Netlist against RTL | equal | passes at both levels | R19 |
 | Tile size | about 18,000 cells (estimate) | 38,667 cells without buffers, 48,328 at global route | R18 |
 | Top's own size | about 11,000 cells (estimate) | 16,274 cells at global route | R16 |
 | Utilization, tile | 58% start | 57.1% placed, 63.2% at global route | R18 |
@@ -125,8 +142,8 @@ ran on the same databases (`make own-checks`). CI (`bash .ci/run`) is run on a c
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
 fast one by 0.88, as sign-off times them at maximum and minimum RC; the
-tile's flow figure (-0.697 ns) and sign-off's (-0.693 ns) agree within
-4 ps.
+tile's flow figure (-0.690 ns) and sign-off's (-0.687 ns) agree within
+4 ps (R19).
 
 ## Die outline
 
@@ -152,7 +169,7 @@ Closed:
   each written in a run of its own; the top's GDS, abstract, Liberty,
   netlist, SPEF and SDC).
 - The top's detailed route: no marker and no antenna miss (R16, and
-  after R18's ECO).
+  after R19's ECO).
 - Sign-off checks passed: at both levels lock, design, size, structure,
   equiv, rtl, placement, grid, crossings, parasitics, corners, bench,
   coverage, mutants, gatesim, power, drop (ir), electrical, sdc,
@@ -166,26 +183,27 @@ Closed:
   floorplan and slice checks pass.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The tile's detailed route ends with 644 markers, about 500 of them in
-  column `s` and at its west edge beside the table bits, about 60 in the
-  north band (R17: 252 and 392); hence its routing, DRC, LVS and antenna
+- The tile's detailed route ends with 66 markers after its second pass
+  (iteration 40), all in the strip at the west edge of column `s`; hence
+  its routing, DRC (5 results), LVS (25 shorts) and antenna (49 nets)
   misses, and the top's LVS and levels items, which wait on the tile.
   The ECO passes a routed database with markers on unrepaired.
-- Tile setup at the slow corner: -0.693 ns (65 endpoints); tile clock
-  slew at the typical corner: 156.04 ps against 150 on 3 pins.
-- Top setup at the slow corner: -0.090 ns on 2 endpoints, on R18's tile
-  views (the ECO met it on R17's).
-- Flat timing: register skew across the levels 0.453 ns at slow; setup -0.697 ns
-  at slow, the tile's own paths among them.
-- DRC: the top's DRC on this GDS had not finished at landing; on R16's GDS the top's maximal deck ran for more
-  than four hours without finishing.
+- Tile setup at the slow corner: -0.687 ns (62 endpoints); tile clock
+  slew at the typical corner: 156.35 ps against 150 on 3 pins.
+- Top setup at the slow corner: -0.010 ns on 1 endpoint (scan-enable
+  input into a tile).
+- Flat timing: register skew across the levels 0.360 ns at slow on one
+  pair (a register on a 467 um clock net that the ECO's balancing
+  leaves); setup -0.690 ns at slow, the tile's own paths.
+- DRC: the top's DRC was not run on this GDS; on R16's GDS the top's
+  maximal deck ran for more than four hours without finishing.
 - `make signoff` has not yet been run from a clean checkout.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows.
 
-CI (`bash .ci/run`) passed on clean clones of commits 6d6a117 (780 seconds) and 0b60152 (712 seconds) with an empty HOME; later commits change only text, pending rows and pictures.
+CI (`bash .ci/run`) passed on a clean clone of commit 2fb8f5b (675 seconds) with an empty HOME; later commits change only text, pending rows, records and pictures.
 
 ## Use
 
