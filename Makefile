@@ -14,7 +14,7 @@ BUILD   ?= build
 SCRIPTS := flow/scripts
 SHELL   := /bin/bash
 
-export THREADS RTL_DIR EXTRA_SETTINGS BUILD
+export THREADS RTL_DIR EXTRA_SETTINGS BUILD OPENROAD
 export TMPDIR ?= /tmp
 
 RTL_FILES   := $(sort $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/*.svh))

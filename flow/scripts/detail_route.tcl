@@ -104,7 +104,23 @@ proc continue_route {first last report} {
   }
 }
 
-if {$first_markers && [info exists route_continue_iteration] && $route_continue_iteration > $route_end_iteration} {
+# The second pass starts from the first pass's database in a session of its
+# own, as ROUTE_RESUME=1 does. Stepped in the session that ran the first
+# pass, its checking step found every marker twice (1,288 for R18's 644) and
+# the schedule took another course (1,235 markers after iteration 15,
+# against 591 from the database).
+set second_pass [expr {$first_markers && [info exists route_continue_iteration] &&
+                       $route_continue_iteration > $route_end_iteration}]
+if {$second_pass && !$resume} {
+  puts "detailed route: $first_markers markers after the first pass, second pass in a new session"
+  set ::env(ROUTE_RESUME) 1
+  set exe [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec $exe -no_init -no_splash -threads $::env(THREADS) \
+    -exit flow/scripts/detail_route.tcl >@ stdout 2>@ stderr
+  exit 0
+}
+
+if {$second_pass} {
   puts "detailed route: $first_markers markers after the first pass, second pass"
   file rename -force $reports/route_drc.rpt $reports/route_drc_first.rpt
   continue_route [expr {$route_end_iteration + 1}] $route_continue_iteration $reports/route_drc.rpt
