@@ -115,6 +115,18 @@ set congestion_map    0
 set place_padding_cones {u_scalar.m2_base*_reg/D u_scalar.m2_step*_reg/D}
 set place_padding_sites 2
 
+# Of the 482 shorts that R18's first detailed pass left, about 270 lay in
+# column y's east edge, between x 310 and 326 um and y 350 and 660 um, where the
+# vector unit's component-y logic and the scalar base tables' gates met at
+# 72% cell density (the strip from x 300 to 350 um held 57%, the tile
+# 63%); 530 of that strip's gates feed the base registers. A partial
+# blockage over that band caps its density in the global placement at 45%:
+# in run R20's trial the band came out at 45%, its western neighbour at 80%
+# (against 89%), the strip's Metal2 and Metal3 guides fell by 13% and 29%, and the
+# global route read -0.444 ns (TNS -7.133) against -0.660 (-11.045), with
+# no overflow.
+set place_partial_blockages {306 380 330 640 45}
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

@@ -31,7 +31,26 @@ if {[llength $slice_rules]} {
     }
   }
 }
+# Partial blockages cap the cell density of a box in the global placement,
+# as x0 y0 x1 y1 and the largest share of the box's area in percent.
+if {[info exists place_partial_blockages]} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach {x0 y0 x1 y1 percent} $place_partial_blockages {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+      [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]]
+    $blockage setMaxDensity $percent
+    lappend partial_blockages $blockage
+  }
+}
 global_placement {*}$options
+# The blockages serve the global placement only; legalization and the
+# later stages do not see them.
+if {[info exists partial_blockages]} {
+  foreach blockage $partial_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Tie cells
