@@ -131,6 +131,16 @@ R19   ``vsp_tile``, 2fb8f5b          ECO        -0.690    -10.873   met        -
                                      final
 R19   ``vsp_top``, 2fb8f5b (R16's    ECO and    -0.021    --        0.038      --                 0       --
       route, R19's tile views)       final
+R20   ``vsp_tile``, 2fb8f5b, clean   global     -0.660    -11.045   0.050      0                  --      --
+      checkout                       route
+R20   ``vsp_tile``, 487ee54, clean   detailed   --        --        --         --                 66      --
+      checkout (both passes)         route
+R20   ``vsp_tile``, band blockage    global     -0.444    -7.133    0.050      0                  --      --
+      (1c1bdf1)                      route
+R20   ``vsp_tile``, band blockage    detailed   --        --        --         --                 441     --
+      (1c1bdf1)                      route,
+                                     first
+                                     pass
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -160,4 +170,5 @@ R16  ``r16_tile_density_top_gap.rst``
 R17  ``r17_table_bits.rst`` (and R16's top)
 R18  ``r18_rtl_check_eco.rst``
 R19  ``r19_second_pass_boundary.rst``
+R20  ``r20_clean_checkout_band.rst``
 ===  ============================================

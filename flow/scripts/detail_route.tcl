@@ -44,7 +44,9 @@ set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step
 # that the stage always leaves a database to read.
 lappend route_options -droute_end_iter $route_end_iteration
 if {!$resume} {
-  file delete $reports/route_drc.rpt
+  # An earlier run's first-pass report would stand in for this one's when
+  # the second pass resumes.
+  file delete $reports/route_drc.rpt $reports/route_drc_first.rpt
   detailed_route {*}$route_options
   write_db $out_dir/9_route_first.odb
 }

@@ -27,10 +27,21 @@ skew across the boundary at the slow corner on one pair (R18: 0.453 ns,
 257 pairs over 0.300 ns). The databases, GDS and views below are these,
 and `signoff/pending` lists every miss with its figure.
 
-Runs R15 to R19 changed the flow and the RTL for the causes that R14
+Run R20 built the tile again from a clean checkout with `make`: it
+repeated R18's global route and first detailed pass and R19's second pass
+marker for marker (66 left; synthesis to the end of the route took 3
+hours 27 minutes, the route on ten threads), once the second pass ran in
+a session of its own. A partial placement blockage now caps the cell density of the band
+at column `y`'s east edge where those markers lay: in its trial the
+global route read -0.444 ns (R18: -0.660) and the first detailed pass
+ended with 441 markers (R18: 644); that tile's second pass had not ended
+at this landing, so the landed figures are still R19's.
+
+Runs R15 to R20 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
 `runs/r16_tile_density_top_gap.rst`, `runs/r17_table_bits.rst`,
-`runs/r18_rtl_check_eco.rst` and `runs/r19_second_pass_boundary.rst`):
+`runs/r18_rtl_check_eco.rst`, `runs/r19_second_pass_boundary.rst` and
+`runs/r20_clean_checkout_band.rst`):
 
 - The wire estimate before extraction takes Metal3's and Metal5's
   capacitance fitted to the kit's extraction and scales each layer by the
@@ -77,6 +88,13 @@ showed (records `runs/r15_fitted_estimate.rst`,
   at most 120 um, which the ECO routes again on Metal4 and Metal5; delay
   cells on near-critical paths are swapped for shorter ones where hold
   allows.
+- Tile route (R20): the second pass starts in a new session from the
+  first pass's database; stepped on in the first pass's session it found
+  every marker twice and took another course.
+- Tile placement (R20): a partial blockage holds the global placement to
+  45% cell density in the band from x 306 to 330 um and y 380 to 640 um,
+  where the scalar base tables' gates and component `y`'s adders met at
+  72% and about 270 of the first pass's 482 shorts lay.
 
 ## RTL freeze
 
@@ -122,7 +140,7 @@ last result is given at the end of the Status section.
 | Line and branch coverage | 90% each | 100% and 100% at both levels | R19 sign-off runs of both levels |
 | Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R19 sign-off run of the top |
 | Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R19 sign-off run of the tile |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.660 ns (TNS -11.045, 30 endpoints), hold met, on the fitted estimate (R18); -0.411 ns in R17 | R18, open |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.444 ns (TNS -7.133), hold met, with the band's blockage (R20 trial); -0.660 ns (TNS -11.045, 30 endpoints) in R18 and in R20's clean checkout, without it | R20, open |
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.215 ns (TNS -4.081, 51 endpoints), hold met, on the fitted estimate | R16, open |
 | Global route overflow | none | 0 at both levels in every route taken on | R16, R18 |
 | Tile detailed route | no marker | 66 markers after a second pass to iteration 40 (644 after the first pass's iteration 14), all at the west edge of column `s`, passed on by the ECO; 49 antenna nets (no antenna round after a route with markers) | R19, open |
@@ -197,13 +215,21 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   leaves); setup -0.690 ns at slow, the tile's own paths.
 - DRC: the top's DRC was not run on this GDS; on R16's GDS the top's
   maximal deck ran for more than four hours without finishing.
-- `make signoff` has not yet been run from a clean checkout.
+- `make signoff` has not run from a clean checkout to its end. In R20 it
+  built the tile from a clean checkout to its routed database and
+  repeated R18's and R19's figures (the second pass once more with
+  `ROUTE_RESUME=1` after the fix above); the top was started after it and
+  had not ended at this landing. The tile alone takes about three and a
+  half hours on ten threads, most of it in the second pass.
+- The tile with the band's blockage (R20): first pass 441 markers, its
+  second pass not ended at this landing; the tile's figures above are
+  R19's, which the flow before the blockage gave.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows.
 
-CI (`bash .ci/run`) passed on a clean clone of commit 2fb8f5b (675 seconds) with an empty HOME; later commits change only text, pending rows, records and pictures.
+CI (`bash .ci/run`) passed on a clean clone of commit 1c1bdf1 (412 seconds) with an empty HOME; later commits change only text, records and the detailed route's deletion of an earlier first-pass report, a stage that CI does not run.
 
 ## Use
 
