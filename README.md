@@ -229,7 +229,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows.
 
-CI (`bash .ci/run`) passed on a clean clone of commit 1c1bdf1 (412 seconds) with an empty HOME; later commits change only text, records and the detailed route's deletion of an earlier first-pass report, a stage that CI does not run.
+CI (`bash .ci/run`) passed on a clean clone of commit 9dd0a5f (415 seconds) with an empty HOME; later commits change only text.
 
 ## Use
 
