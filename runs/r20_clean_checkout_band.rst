@@ -132,9 +132,19 @@ strip from x 300 to 350 um and y 350 to 660 um held 57 of them, against
 y 600 to 650 um: 139; x 400 to 450, y 500 to 600 um: 162) and in the
 north band (x 250 to 300, y 1,150 to 1,200 um: 96).
 
-The second pass started in a new session and found 439 markers; it left
-409 after iteration 15 and 405 after iteration 16, and was still running
-when this record was written. The trial's build folder had been copied
+The second pass started in a new session and found 439 markers, and was
+still running when this record was written. After each iteration, against
+R19's second pass from 644:
+
+::
+
+   iteration   15   16    17   18   19   20
+   band       409  405  1107  492  399  314
+   R19        591  486  1139  585  375  269
+
+By iteration 20 the trial's tile held more markers than R19's, so the
+blockage's lead of the first pass had not held through the second pass's
+first six iterations. The trial's build folder had been copied
 from the clean run's with its reports, and the new session took the
 clean run's first-pass report (644 markers) for the trial's own, which
 only its message shows: the second pass counts the markers of its own

@@ -34,8 +34,9 @@ hours 27 minutes, the route on ten threads), once the second pass ran in
 a session of its own. A partial placement blockage now caps the cell density of the band
 at column `y`'s east edge where those markers lay: in its trial the
 global route read -0.444 ns (R18: -0.660) and the first detailed pass
-ended with 441 markers (R18: 644); that tile's second pass had not ended
-at this landing, so the landed figures are still R19's.
+ended with 441 markers (R18: 644), but after its second pass's
+iteration 20 it held 314 against R19's 269. That second pass had not
+ended at this landing, so the landed figures are still R19's.
 
 Runs R15 to R20 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
@@ -221,8 +222,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   `ROUTE_RESUME=1` after the fix above); the top was started after it and
   had not ended at this landing. The tile alone takes about three and a
   half hours on ten threads, most of it in the second pass.
-- The tile with the band's blockage (R20): first pass 441 markers, its
-  second pass not ended at this landing; the tile's figures above are
+- The tile with the band's blockage (R20): first pass 441 markers, 314
+  after the second pass's iteration 20 (R19: 269), not ended at this
+  landing; the tile's figures above are
   R19's, which the flow before the blockage gave.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
