@@ -419,19 +419,32 @@ own-cases: own-parasitics
 
 # -----------------------------------------------------------------------------
 # Sign-off: both levels to GDS with their views, the command on each level,
-# and the own scripts on the final databases. Every step runs even when an
-# earlier one fails, and the target fails if any did.
+# and the own scripts on the final databases. The tile's sign-off run goes
+# beside the top's flow, which needs only the tile's views and GDS. Every
+# step runs even when an earlier one fails: each writes its exit status, and
+# the target fails if any step did.
 # -----------------------------------------------------------------------------
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_STATUS := $(BUILD)/signoff-status
 
-.PHONY: signoff
+.PHONY: signoff signoff-tile-run signoff-top-run
 signoff:
 	$(MAKE) tile
-	$(MAKE) top-gds top-views
-	@status=0; \
-	$(SIGNOFF) run signoff/vsp_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsp_tile || status=1; \
-	$(SIGNOFF) run signoff/vsp_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsp_top || status=1; \
-	for check in own-checks own-cases xprop xprop-cases; do \
-	  $(MAKE) --no-print-directory $$check XPROP_STAGE=final || status=1; \
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j 2 signoff-tile-run signoff-top-run
+	@for check in own-checks own-cases xprop xprop-cases; do \
+	  $(MAKE) --no-print-directory $$check XPROP_STAGE=final; echo $$? >$(SIGNOFF_STATUS)/$$check; \
+	done
+	@status=0; for step in $(SIGNOFF_STATUS)/*; do \
+	  echo "$$(basename $$step): exit $$(cat $$step)"; [ "$$(cat $$step)" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+signoff-tile-run:
+	$(SIGNOFF) run signoff/vsp_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsp_tile; \
+	  echo $$? >$(SIGNOFF_STATUS)/signoff-vsp_tile
+
+signoff-top-run:
+	$(MAKE) top-gds top-views; echo $$? >$(SIGNOFF_STATUS)/top-flow
+	$(SIGNOFF) run signoff/vsp_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsp_top; \
+	  echo $$? >$(SIGNOFF_STATUS)/signoff-vsp_top
