@@ -103,7 +103,7 @@ $$($(1)_DIR)/final.sum: $$($(1)_DIR)/10_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)
 	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) "flow/$(1).tcl:Floorplan,Clock tree,Finishing"
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.sum
 	$$(call run_stage,$(1),finish,final)
-$$($(1)_DIR)/final.def $$($(1)_DIR)/final.spef $$($(1)_DIR)/final_slow.spef $$($(1)_DIR)/final_fast.spef: $$($(1)_DIR)/final.odb ;@:
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef $$($(1)_DIR)/final_slow.spef $$($(1)_DIR)/final_fast.spef: $$($(1)_DIR)/final.odb ;@:
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $(SCRIPTS)/stream.py $(4)
 	$(KLAYOUT) -zz -r $(SCRIPTS)/stream.py -rd design=$(1) -rd source=$$($(1)_DIR)/final.def \
