@@ -141,6 +141,16 @@ R20   ``vsp_tile``, band blockage    detailed   --        --        --         -
       (1c1bdf1)                      route,
                                      first
                                      pass
+R21   ``vsp_tile``, 0095701, clean   global     -0.444    -7.133    0.050      0                  --      --
+      checkout, ``make signoff``     route
+R21   ``vsp_tile``, 0095701, clean   detailed   --        --        --         --                 91      --
+      checkout, ``make signoff``     route,
+                                     both
+                                     passes
+R21   ``vsp_tile``, 0095701, clean   ECO        -0.347    -2.945    0.011      --                 91      717,466
+      checkout, ``make signoff``     (passed
+                                     on) and
+                                     final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -171,4 +181,5 @@ R17  ``r17_table_bits.rst`` (and R16's top)
 R18  ``r18_rtl_check_eco.rst``
 R19  ``r19_second_pass_boundary.rst``
 R20  ``r20_clean_checkout_band.rst``
+R21  ``r21_make_signoff.rst``
 ===  ============================================

@@ -1,0 +1,164 @@
+==================================================
+R21: make signoff from a clean checkout, with the band's blockage
+==================================================
+
+R21 runs ``make signoff`` in a clean clone with an empty build folder, on
+the flow of R20's landing with the band's partial blockage in the tile's
+global placement, to take both levels from RTL to GDS and through
+``signoff run`` and the own scripts in one command. No RTL changed.
+
+Command, in a clone of commit 0095701 with an empty build folder:
+
+::
+
+   make signoff THREADS=10 ROUTE_THREADS=11 SIGNOFF_JOBS=4
+
+Commit 0095701 changed only the sign-off target: the tile's
+``signoff run`` now goes beside the top's flow, which needs only the
+tile's views and GDS, and each step writes its exit status, which the
+target reads at its end.
+
+1. The tile
+===========
+
+Synthesis to global route took 9 minutes (20:42 to 20:51). The global
+route repeated R20's trial with the blockage: -0.444 ns (TNS -7.133, 31
+endpoints, after its antenna repair) at the slow corner, hold met, no
+overflow. The detailed
+route's first pass (20:51 to 21:52) repeated the trial's markers after
+every iteration and ended with 441. The second pass, in its own session
+(21:52 to 00:16, beside the trials of section 3 for most of that time),
+found 439 and repeated the trial's first six iterations:
+
+::
+
+   iteration  15   16    17   18   19   20   21   22   23   24   25   26   27
+   markers   409  405  1107  492  399  314  259  195  195  165  165  147  141
+   R19       591  486  1139  585  375  269  225  187  186  154  154  145  134
+   iteration  28   29   30   31   32   33   34   35   36   37   38   39   40
+   markers   139  138  138  117  111  111  101  101   96   96   91   91   91
+   R19       119  116  116  116  114  114   97   95   91   88   88   67   66
+
+The route ended with 91 markers, against R19's 66: 70 Metal2 shorts, 13
+Metal2 spacing violations, 5 Metal3 and 3 Metal4 shorts. They no longer
+lie at column ``y``'s east edge (1 in the strip from x 300 to 350 um):
+76 lie in column ``s`` between x 350 and 450 um and y 500 and 700 um, 51
+of them in the square from x 400 to 450 um and y 550 to 600 um, and 10
+in the north band. The blockage thus took the first pass from 644
+markers to 441 and moved the residue into column ``s``, where the second
+pass's late iterations did not clear it.
+
+Cell density by 50 um square on the routed database (an own OpenROAD
+script, not committed; cells by their centre, fill and taps left out):
+
+======================  =======  =======  ============================
+Square (um)             Cells    Density  Most cells
+======================  =======  =======  ============================
+x 300-350, y 550-600    119      0.40     flattened logic, buffers
+x 350-400, y 550-600    146      0.80     flattened logic, 49 buffers
+x 400-450, y 550-600    148      0.68     flattened logic, 36 buffers
+x 450-500, y 550-600    158      0.56     flattened logic
+x 400-450, y 500-550    204      0.77     flattened logic
+x 400-450, y 600-650    158      0.70     flattened logic, 51 buffers
+======================  =======  =======  ============================
+
+The band under the blockage (x 306 to 330 um) holds 40%, and the cells it
+turned away packed the squares east of it, in column ``s``, to 68 to
+80%, where the markers now lie. A blockage over the band alone moves the
+crowding by one square; the next trial should cap the density of the
+whole stretch from x 300 to 460 um at the level of the tile (about 60%)
+and judge it by those squares at the global route.
+
+The ECO passed the routed database on unrepaired (it kept markers). The
+final report (flow, extracted, slow corner at maximum RC): setup
+-0.347 ns (TNS -2.945, 28 endpoints) against R19's -0.690 ns; hold met
+(+0.011 ns at fast). Clock tree: 4,538 registers, arrivals 2.373 to
+2.787 ns at slow. Utilization 57.2% placed and 63.4% at the global
+route. The finishing
+stage, GDS and views ended at 00:19. The routed tile's picture is
+``runs/images/vsp_tile_final.png`` and its placement's
+``runs/images/vsp_tile_place.png``.
+
+2. The top's step stopped at once
+=================================
+
+The sign-off target's step for the top (``make top-gds top-views``)
+stopped at once: make had no rule for ``build/vsp_top/final.v``, which
+``top-views`` lists and the finishing stage writes. The rule that names
+the finishing stage's other outputs now names it too (commit 1a616d2).
+The top's sign-off run beside it then failed on the missing files, as
+it should. ``make signoff`` was started again in the same clone after a
+pull of that commit, at 00:28: make found every tile stage up to date,
+since none of their inputs had changed in content, and ran the tile's
+sign-off and the top's flow side by side.
+
+3. Trials of a marker repair (not kept)
+=======================================
+
+A repair stage for the route's markers was tried on the first pass's
+database (441 markers), four threads each: the cells whose outline meets
+a marker's box grown by 1 um (272) were given one site of padding each
+side and legalized with every other cell held, the wires of every signal
+net on them and of every net a marker names were removed, and the
+incremental global route and the detailed route laid them again.
+
+=========================================  ===============================================
+Trial                                      Markers
+=========================================  ===============================================
+plain detailed route to iteration 14,      641 (193 cells moved, 650 nets routed again)
+marker nets not yet read
+as above, with the marker nets             558 (711 nets)
+router stepped: the removed nets laid at   9,275 laid; 2,751, 1,588 and 985 after three
+the first iteration's costs, then 14       steps; 408 after 14
+steps that rip up only at markers at the
+late iterations' costs (shapes 128,
+markers 128, fixed shapes 400)
+as above, no padding, the removed nets     5,687 laid; 2,541, 1,532 and 1,122 after three
+laid at the late costs                     steps: stopped
+=========================================  ===============================================
+
+None beat the second pass, which took the same database from 439 markers
+to 409 in one iteration and 91 by its end: the nets laid again crossed
+the kept wires of their neighbours thousands of times, and the steps
+spent their time undoing that. The stage was not kept.
+
+4. Sign-off of the tile
+=======================
+
+The target's ``signoff run`` of the tile (four jobs, beside the top's
+flow; 20 minutes) read:
+
+::
+
+   OPEN  routing      Metal2 68 shorts and 13 spacing, Metal3 5 shorts,
+                      Metal4 3 shorts; 42 shorts in the trace
+   OPEN  antenna      58 nets (net23329 on Metal3 at
+                      u_fetch.gen_entry[6].word[49]_reg/D, ratio 327.79
+                      against 200)
+   OPEN  drc          M2.a 4, M2.b 10, all at x 390 to 406 um,
+                      y 549 to 569 um (column s); density not checked
+   OPEN  lvs          25 shorts
+   OPEN  slack        -0.33639 ns, u_operand.operand_x[11]_reg/Q to
+                      u_scalar.m2_base[3]_reg/D; 27 of 13738 endpoints
+                      miss, by 2.773 ns in all
+   OPEN  clocks       slew 160.59 ps against 150 at u_vec.n_compare_reg/CLK
+                      at typical, 5 of 4538 pins, every mode
+   FAIL  record       setup_slack_ns -0.33639, recorded as -0.68662
+   PASS  mutants      30 of 30, 16 of 20 (survivors 91, 96, 97 and 101)
+   PASS  coverage     lines 607 of 607, branches 243 of 243
+   PASS  lock, design, size, structure, placement, grid, crossings,
+         equiv, parasitics, electrical, corners, power, bench, sdc,
+         constrained, gatesim
+   SIGNOFF FAIL vsp_tile: 21 passed; failed: record
+
+The record check compares the run's figures with ``runs/signoff.csv``,
+which held R19's. ``signoff run --record`` on the same database (four
+jobs, 01:00 to 01:24) wrote R21's figures there and read SIGNOFF OPEN:
+every miss above is on the pending list, with R21's figures.
+
+5. The top
+==========
+
+The top's flow started at 00:29 on the tile's final views. Its global
+route read -0.259 ns (TNS -1.057, 19 endpoints) at the slow corner, no
+overflow (R16: -0.215 ns, TNS -4.081, 51 endpoints).

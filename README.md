@@ -12,37 +12,44 @@ registers, are in `doc/`.
 
 ![Top GDS, run R16's route with run R19's ECO and the tile of run R19](runs/images/vsp_top_final.png)
 
+![Tile GDS, run R21](runs/images/vsp_tile_final.png)
+
 The design is **not signed off**. Both levels go through the whole flow
-to GDS and through `signoff run`, dirty. The tile (run R19) is R18's
-placement and first detailed pass taken up again by a second pass of the
-router to iteration 40: 66 router markers are left (R18: 644), all in
-one strip at the west edge of column `s`, which its routing check and
-LVS (25 shorts) show, and it misses setup by 0.687 ns at the slow corner.
-The top (run R16's route with run R19's ECO, on R19's tile views) routes
-without a marker or antenna miss, meets hold and the SRAM pins' limits at
-sign-off, and misses setup by 0.010 ns on 1 endpoint (the scan-enable
-input to a tile). Its ECO now balances the clocks of the registers that
-exchange data with the tiles: flat timing reads 0.360 ns of register
-skew across the boundary at the slow corner on one pair (R18: 0.453 ns,
-257 pairs over 0.300 ns). The databases, GDS and views below are these,
-and `signoff/pending` lists every miss with its figure.
+to GDS and through `signoff run`, dirty. The tile (run R21, built by
+`make signoff` from a clean checkout) ends its detailed route with 91
+router markers (R19: 66), 76 of them in column `s` between x 350 and
+450 um and y 500 and 700 um, which its routing check, DRC (14 results)
+and LVS (25 shorts) show; it misses setup by 0.336 ns at the slow corner
+(R19: 0.687 ns) and clock slew at the typical corner on 5 pins. The
+top was built again in R21 on that tile's views: its global route read
+-0.259 ns (TNS -1.057, 19 endpoints) with no overflow, and its detailed
+route ended with no marker; its antenna rounds, ECO, finishing and
+sign-off had not ended at this landing, so the top's figures below are
+still R19's (R16's route with R19's ECO, on R19's tile views): setup
+missed by 0.010 ns on 1 endpoint (the scan-enable input to a tile), hold
+met, and flat timing reads 0.360 ns of register skew across the boundary
+on one pair.
+The databases, GDS and views below are these, and `signoff/pending` lists
+every miss with its figure.
 
-Run R20 built the tile again from a clean checkout with `make`: it
-repeated R18's global route and first detailed pass and R19's second pass
-marker for marker (66 left; synthesis to the end of the route took 3
-hours 27 minutes, the route on ten threads), once the second pass ran in
-a session of its own. A partial placement blockage now caps the cell density of the band
-at column `y`'s east edge where those markers lay: in its trial the
-global route read -0.444 ns (R18: -0.660) and the first detailed pass
-ended with 441 markers (R18: 644), but after its second pass's
-iteration 20 it held 314 against R19's 269. That second pass had not
-ended at this landing, so the landed figures are still R19's.
+Run R21 ran `make signoff` in a clean clone with an empty build folder.
+The tile, with the partial placement blockage over the band at column
+`y`'s east edge (R20), repeated R20's trial: global route -0.444 ns
+(R18: -0.660), first detailed pass 441 markers (R18: 644); its second
+pass ended with 91, against R19's 66 without the blockage, the residue
+now in column `s`. Synthesis to the routed tile took 3 hours 34 minutes
+(the route on eleven threads, beside other runs). The top's step first
+stopped on a missing make rule (fixed); the target was started again in
+the same clone and took the tile as built. Trials of a repair stage for
+the route's markers (cells near them spread, their nets laid again) made
+the first pass's 441 markers no fewer than 408, and were not kept
+(record `runs/r21_make_signoff.rst`).
 
-Runs R15 to R20 changed the flow and the RTL for the causes that R14
+Runs R15 to R21 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
 `runs/r16_tile_density_top_gap.rst`, `runs/r17_table_bits.rst`,
-`runs/r18_rtl_check_eco.rst`, `runs/r19_second_pass_boundary.rst` and
-`runs/r20_clean_checkout_band.rst`):
+`runs/r18_rtl_check_eco.rst`, `runs/r19_second_pass_boundary.rst`,
+`runs/r20_clean_checkout_band.rst` and `runs/r21_make_signoff.rst`):
 
 - The wire estimate before extraction takes Metal3's and Metal5's
   capacitance fitted to the kit's extraction and scales each layer by the
@@ -96,6 +103,10 @@ showed (records `runs/r15_fitted_estimate.rst`,
   45% cell density in the band from x 306 to 330 um and y 380 to 640 um,
   where the scalar base tables' gates and component `y`'s adders met at
   72% and about 270 of the first pass's 482 shorts lay.
+- `make signoff` (R21): the tile's sign-off run goes beside the top's
+  flow, each step writes its exit status and the target fails if any
+  step failed; the final stage's netlist has a make rule, without which
+  the top's views could not be made in an empty build folder.
 
 ## RTL freeze
 
@@ -116,21 +127,18 @@ finding or a failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. The landed databases are run R19's tile and
-run R16's top with run R19's ECO. The tile was made by `make` in three
-steps: synthesis to global route and the detailed route's first pass are
-run R18's (RTL and flow of commit 9ead1df, first pass with the flow of
-8e03102); the second pass ran with the flow of commit 6adbd02 on that
-first pass (`ROUTE_RESUME=1`, twelve threads); the ECO, finishing stage,
-GDS and views ran with the flow of commit 2fb8f5b (`make tile`). The top
-is R16's routed database (`9_route.odb`, flow of commit 5b79467), taken
-through the ECO, finishing, stream and view scripts of commit 2fb8f5b on
-R19's tile views and GDS; those scripts were run directly, since `make`
-would have rebuilt the top from its floorplan on the changed tile
-Liberty. The sign-off figures come from `signoff run --record` of both
-levels on those databases (every check but the DRC, eight jobs) and from
-a DRC run of the tile apart (`--only drc`); the top's DRC was not run on
-this GDS. The own scripts ran on the same databases (`make own-checks`).
+table is `runs/runs.rst`. The landed tile is run R21's: `make signoff`
+in a clean clone of commit 0095701 with an empty build folder built it
+from RTL to GDS and views (`THREADS=10 ROUTE_THREADS=11`); its sign-off
+figures come from that target's `signoff run` (four jobs) and from
+`signoff run --record` on the same database. The top's figures are still
+R19's: R16's routed database (`9_route.odb`, flow of commit 5b79467),
+taken through the ECO, finishing, stream and view scripts of commit
+2fb8f5b on R19's tile views and GDS, with `signoff run --record` (every
+check but the DRC) and `make own-checks` on those databases; the top's
+DRC was not run on that GDS. R21's top, built by the same `make
+signoff` on R21's tile views, had not reached its sign-off at this
+landing.
 CI (`bash .ci/run`) is run on a clean clone before each landing; its
 last result is given at the end of the Status section.
 
@@ -138,24 +146,24 @@ last result is given at the end of the Status section.
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | R19 sign-off runs of both levels |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R21 sign-off run of the tile, R19 of the top |
 | Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R19 sign-off run of the top |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R19 sign-off run of the tile |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.444 ns (TNS -7.133), hold met, with the band's blockage (R20 trial); -0.660 ns (TNS -11.045, 30 endpoints) in R18 and in R20's clean checkout, without it | R20, open |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R21 sign-off run of the tile |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.444 ns (TNS -7.133, 31 endpoints), hold met, with the band's blockage; -0.660 ns (TNS -11.045) in R18 and R20, without it | R21, open |
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.215 ns (TNS -4.081, 51 endpoints), hold met, on the fitted estimate | R16, open |
 | Global route overflow | none | 0 at both levels in every route taken on | R16, R18 |
-| Tile detailed route | no marker | 66 markers after a second pass to iteration 40 (644 after the first pass's iteration 14), all at the west edge of column `s`, passed on by the ECO; 49 antenna nets (no antenna round after a route with markers) | R19, open |
+| Tile detailed route | no marker | 91 markers after a second pass to iteration 40 (441 after the first pass's iteration 14), 76 in column `s` between x 350 and 450 um and y 500 and 700 um, passed on by the ECO; 58 antenna nets (no antenna round after a route with markers); R19, without the band's blockage: 66 (644 after the first pass) | R21, open |
 | Top detailed route | no marker | 0 markers; 171, 25 and 4 antenna nets repaired in three rounds, none left | R16 |
-| Tile slack, extracted at maximum RC | no negative slack | setup -0.690 ns (flow), -0.687 ns (sign-off, func slow, 62 endpoints, worst from the scalar operand to the table registers); hold met | R19, open |
+| Tile slack, extracted at maximum RC | no negative slack | setup -0.347 ns (flow), -0.336 ns (sign-off, func slow, 27 endpoints, worst from the scalar operand to the base table registers); hold met (+0.011 ns at fast, flow) | R21, open |
 | Top slack, extracted at maximum RC | no negative slack | setup -0.021 ns (flow, 2 endpoints), -0.010 ns (sign-off, func slow, 1 endpoint, the scan-enable input into a tile); hold +0.038 ns at fast (flow), +0.042 ns (sign-off) | R19 ECO on R16's route, R19's tile views, open |
 | Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.360 ns at slow on 1 of 2,554 register pairs (R18: 0.453 ns, 257 pairs over 0.300 ns), 0.198 ns at fast | R19, open |
 | Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.47% VDD, 0.45% VSS; top's own 0.82% VDD, 0.68% VSS; 1.29% VDD and 1.13% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates, R19 |
-| DRC, LVS | clean | tile: 25 LVS shorts and 5 DRC results (M2.b 4, M3.b 1), all at the route markers (R19); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R19, R16, open |
-| Antennas | clean | tile: 49 nets; top: none | R19, open |
-| Netlist against RTL | equal | passes at both levels | R19 |
-| Tile size | about 18,000 cells (estimate) | 38,667 cells without buffers, 48,328 at global route | R18 |
+| DRC, LVS | clean | tile: 25 LVS shorts and 14 DRC results (M2.b 10, M2.a 4), all at the route markers in column `s` (R21); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R21, R19, R16, open |
+| Antennas | clean | tile: 58 nets (R21); top: none (R19) | R21, R19, open |
+| Netlist against RTL | equal | passes at both levels | R21 (tile), R19 (top) |
+| Tile size | about 18,000 cells (estimate) | 38,669 cells without buffers (49,048 with), 48,487 at global route | R21 |
 | Top's own size | about 11,000 cells (estimate) | 16,274 cells at global route | R16 |
-| Utilization, tile | 58% start | 57.1% placed, 63.2% at global route | R18 |
+| Utilization, tile | 58% start | 57.2% placed, 63.4% at global route | R21 |
 | Utilization, top | 52% start | 48.1% placed, 50.4% at global route | R16 |
 | Channels between tiles | at most 30 um | 29.76 um | R16 |
 
@@ -168,7 +176,7 @@ tile's flow figure (-0.690 ns) and sign-off's (-0.687 ns) agree within
 
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
-| `vsp_tile` | 820.32 | 1,391.04 | 57.1% placed, 63.2% at global route (R18); 57.4% and 63.1% in R17 |
+| `vsp_tile` | 820.32 | 1,391.04 | 57.2% placed, 63.4% at global route (R21); 57.1% and 63.2% in R18 |
 | `vsp_top` | 3,370.56 | 2,114.62 | 48.1% placed, 50.4% at global route (R16), counted outside the tile row |
 
 ## Status
@@ -202,30 +210,27 @@ Closed:
   floorplan and slice checks pass.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The tile's detailed route ends with 66 markers after its second pass
-  (iteration 40), all in the strip at the west edge of column `s`; hence
-  its routing, DRC (5 results), LVS (25 shorts) and antenna (49 nets)
-  misses, and the top's LVS and levels items, which wait on the tile.
-  The ECO passes a routed database with markers on unrepaired.
-- Tile setup at the slow corner: -0.687 ns (62 endpoints); tile clock
-  slew at the typical corner: 156.35 ps against 150 on 3 pins.
+- The tile's detailed route ends with 91 markers after its second pass
+  (iteration 40), 76 of them in column `s` between x 350 and 450 um and
+  y 500 and 700 um, where the cells that the band's blockage turned away
+  packed to 68 to 80% (R21); hence its routing, DRC (14 results), LVS (25
+  shorts) and antenna (58 nets) misses, and the top's LVS and levels
+  items, which wait on the tile. The ECO passes a routed database with
+  markers on unrepaired.
+- Tile setup at the slow corner: -0.336 ns (27 endpoints); tile clock
+  slew at the typical corner: 160.59 ps against 150 on 5 pins (R21).
 - Top setup at the slow corner: -0.010 ns on 1 endpoint (scan-enable
-  input into a tile).
+  input into a tile), on R19's tile views.
 - Flat timing: register skew across the levels 0.360 ns at slow on one
   pair (a register on a 467 um clock net that the ECO's balancing
-  leaves); setup -0.690 ns at slow, the tile's own paths.
-- DRC: the top's DRC was not run on this GDS; on R16's GDS the top's
+  leaves); setup -0.690 ns at slow, the tile's own paths (R19's
+  databases).
+- DRC: the top's DRC was not run on R19's GDS; on R16's GDS the top's
   maximal deck ran for more than four hours without finishing.
-- `make signoff` has not run from a clean checkout to its end. In R20 it
-  built the tile from a clean checkout to its routed database and
-  repeated R18's and R19's figures (the second pass once more with
-  `ROUTE_RESUME=1` after the fix above); the top was started after it and
-  had not ended at this landing. The tile alone takes about three and a
-  half hours on ten threads, most of it in the second pass.
-- The tile with the band's blockage (R20): first pass 441 markers, 314
-  after the second pass's iteration 20 (R19: 269), not ended at this
-  landing; the tile's figures above are
-  R19's, which the flow before the blockage gave.
+- `make signoff` from a clean checkout (R21) built and signed the tile
+  and built the top to its detailed route by this landing; the top's
+  antenna rounds, ECO, finishing, views and sign-off run and the own
+  scripts had not ended.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
