@@ -156,9 +156,55 @@ which held R19's. ``signoff run --record`` on the same database (four
 jobs, 01:00 to 01:24) wrote R21's figures there and read SIGNOFF OPEN:
 every miss above is on the pending list, with R21's figures.
 
+Two trials of that (``make tile-grt`` from scratch, four threads each,
+the blockage as an extra setting, not committed), judged at the global
+route by the same squares and by the signal pins of each 50 um square
+(cells by their centre):
+
+======================  ==============  ============================  ============================
+Blockage over           Global route,   Squares x 350-450,            Most pins in a 50 um square
+x 300-460, y 380-680    slow corner     y 500-650 (density)
+======================  ==============  ============================  ============================
+none beyond the band    -0.444 ns       0.68 to 0.80                  621 (x 400, y 500), 0.77
+(R21)                   (TNS -7.133)
+50%                     -0.765 ns       0.32 to 0.38                  571 (x 500, y 750)
+                        (TNS -15.900)
+55%                     -0.356 ns       0.31 to 0.50                  592 (x 300, y 750)
+                        (TNS -8.787,
+                        49 endpoints)
+======================  ==============  ============================  ============================
+
+Both routes had no overflow. The wider blockage empties the squares
+where R21's markers lie, and the busiest square in pins then lies
+elsewhere; R21's square at x 300, y 750 held 589 pins and no cluster of
+markers, so pins alone do not predict them. Neither trial was routed in
+detail: that takes about three and a half hours, and is the test that
+decides.
+
 5. The top
 ==========
 
 The top's flow started at 00:29 on the tile's final views. Its global
 route read -0.259 ns (TNS -1.057, 19 endpoints) at the slow corner, no
 overflow (R16: -0.215 ns, TNS -4.081, 51 endpoints).
+Its detailed route (eleven threads, from 00:36) ended with no marker
+after its first pass, and its first antenna round's route also ended
+with none; the second antenna round was running at 02:00. The top's
+ECO, finishing, GDS, views, its ``signoff run`` and the own scripts had
+not run when this record was written, so the top's landed figures stay
+R19's.
+
+6. What follows
+===============
+
+- Tile: the markers follow the crowding. The band's blockage moved it
+  one square east; the next tile run should take a wider blockage (the
+  55% trial of section 1 is the candidate, -0.356 ns at the global
+  route) through a detailed route and judge it by the markers left after
+  the first pass and by the squares of section 1.
+- Top: finish R21's top (antenna rounds, ECO, finishing, views,
+  sign-off, own scripts) on R21's tile views, and read the scan-enable
+  path and the cross-boundary skew there.
+- ``make signoff`` from a clean checkout takes about three and a half
+  hours for the tile and about two more for the top before the sign-off
+  runs, more than one working session beside anything else.
