@@ -1,6 +1,6 @@
-==================================================
+=================================================================
 R21: make signoff from a clean checkout, with the band's blockage
-==================================================
+=================================================================
 
 R21 runs ``make signoff`` in a clean clone with an empty build folder, on
 the flow of R20's landing with the band's partial blockage in the tile's
@@ -88,7 +88,7 @@ stopped at once: make had no rule for ``build/vsp_top/final.v``, which
 the finishing stage's other outputs now names it too (commit 1a616d2).
 The top's sign-off run beside it then failed on the missing files, as
 it should. ``make signoff`` was started again in the same clone after a
-pull of that commit, at 00:28: make found every tile stage up to date,
+pull of that commit, at 00:23: make found every tile stage up to date,
 since none of their inputs had changed in content, and ran the tile's
 sign-off and the top's flow side by side.
 
@@ -184,17 +184,85 @@ decides.
 5. The top
 ==========
 
-The top's flow started at 00:29 on the tile's final views. Its global
-route read -0.259 ns (TNS -1.057, 19 endpoints) at the slow corner, no
-overflow (R16: -0.215 ns, TNS -4.081, 51 endpoints).
-Its detailed route (eleven threads, from 00:36) ended with no marker
-after its first pass, and its first antenna round's route also ended
-with none; the second antenna round was running at 02:00. The top's
-ECO, finishing, GDS, views, its ``signoff run`` and the own scripts had
-not run when this record was written, so the top's landed figures stay
-R19's.
+The top's flow started at 00:23 on the tile's final views. Its global
+route read -0.259 ns (TNS -1.057, 19 endpoints) at the slow corner, hold
+met, no overflow (R16: -0.215 ns, TNS -4.081, 51 endpoints); 16,389
+cells, 50.5% utilization outside the tile row (48.2% placed). Its
+detailed route (eleven threads, 00:34 to 02:00) ended its first pass
+with no marker:
 
-6. What follows
+::
+
+   first pass       20493 7008 6800 647 259 250 211 210 149 118 99 21 6 6 0
+   antenna round 1  9121 860 681 156 125 80 69 31 31 10 10 0   (167 nets)
+   antenna round 2  849 128 94 38 14 14 0                      (16 nets)
+
+and no antenna miss after the second round. The ECO (02:00 to 02:05)
+balanced the tiles' clocks and the boundary registers, resized the
+drivers of five SRAM pins near their limits, swapped four delay cells on
+SRAM data paths for shorter ones, and routed 192 nets again with no
+marker (one antenna round, 2 nets). The final report (flow, extracted):
+setup +0.033 ns at slow, hold +0.026 ns at fast, no failing endpoint.
+The finishing stage, GDS and views ended at 02:06.
+
+The target's ``signoff run`` of the top (four jobs) read, before its
+DRC had ended:
+
+::
+
+   PASS  slack        setup +0.0367 ns (func slow), hold +0.0438 ns
+                      (shift and capture fast); FAIL only because the
+                      pending row for R19's scan-enable miss no longer
+                      matches a miss
+   FAIL  electrical   slew 0.8459 ns against 0.5952 at
+                      u_const_store.g_bank[0].u_high.u_macro/A_DIN[20]
+                      (slow; 0.6938 against 0.476 at typical, 0.58
+                      against 0.38 at fast), every mode
+   FAIL  clocks       slew 169.67 ps against 150 at
+                      u_drain.slots_used[1]_reg/CLK at typical, 1 of 2042
+                      pins, every mode
+   OPEN  lvs          12 of 13 items (the tile inside)
+   PASS  lock, size, structure, equiv, placement, antenna, crossings,
+         grid, design, parasitics, corners, power, routing, bench,
+         constrained, exceptions, sdc, macros, gatesim, coverage, ir
+
+The SRAM pin's net is driven by the buffer that carries it across the
+SRAM row (``cross_place_row2_134``, about 370 um above the pin, with a
+second load 270 um to the east); the ECO had sized that buffer up from
+``sg13g2_buf_4`` to ``sg13g2_buf_8`` on a slew of 1.500 ns. The register
+with the slow clock edge hangs on a level-4 clock net among the leaf
+buffers, 174 um from their driver, and its slew at slow stayed under the
+ECO's threshold for a buffer of its own (0.25 ns). Both are new rows in
+``signoff/pending``; the scan-enable row was removed.
+
+6. Own scripts
+==============
+
+``make own-checks`` (four threads) on R21's final databases, run beside
+the top's sign-off:
+
+::
+
+            mode     corner  setup WNS  setup TNS  hold WNS  skew
+   summary  func     slow     -0.347    -11.387    0.199    0.453  FAIL
+   summary  func     fast      1.386      0.000    0.026    0.238  PASS
+   summary  shift    slow      0.474      0.000    0.199    0.453  FAIL
+   summary  shift    fast      4.883      0.000    0.026    0.238  PASS
+   summary  capture  slow      0.474      0.000    0.199    0.453  FAIL
+   summary  capture  fast      4.883      0.000    0.026    0.238  PASS
+   largest skew: u_drain.drain_req[0]_reg/CLK to u_tile0/drain_req_q_reg/CLK
+   tile's own drop     VDD 0.39 %, VSS 0.56 %
+   top's own drop      VDD 0.83 %, VSS 0.68 %
+   at the tile's cells VDD 1.22 %, VSS 1.25 % (limit 3.0 %)
+   scan shift: every chain of both levels, verdict PASS
+   floorplan and slice checks: PASS at both levels
+
+The top's DRC (the kit's decks with the extra rules, four jobs) was still
+running at 03:06, and the target's own scripts, ``make own-cases`` and
+the four-state simulation had not run on these databases when this
+record was written.
+
+7. What follows
 ===============
 
 - Tile: the markers follow the crowding. The band's blockage moved it
@@ -202,9 +270,10 @@ R19's.
   55% trial of section 1 is the candidate, -0.356 ns at the global
   route) through a detailed route and judge it by the markers left after
   the first pass and by the squares of section 1.
-- Top: finish R21's top (antenna rounds, ECO, finishing, views,
-  sign-off, own scripts) on R21's tile views, and read the scan-enable
-  path and the cross-boundary skew there.
+- Top: the SRAM pin's slew (drive the row crossing's second load from a
+  buffer of its own, or place the crossing buffer nearer the pin) and
+  the one clock pin's slew (a lower threshold for the ECO's sink
+  buffers); the top's DRC on R21's GDS.
 - ``make signoff`` from a clean checkout takes about three and a half
   hours for the tile and about two more for the top before the sign-off
   runs, more than one working session beside anything else.

@@ -20,15 +20,15 @@ to GDS and through `signoff run`, dirty. The tile (run R21, built by
 router markers (R19: 66), 76 of them in column `s` between x 350 and
 450 um and y 500 and 700 um, which its routing check, DRC (14 results)
 and LVS (25 shorts) show; it misses setup by 0.336 ns at the slow corner
-(R19: 0.687 ns) and clock slew at the typical corner on 5 pins. The
-top was built again in R21 on that tile's views: its global route read
--0.259 ns (TNS -1.057, 19 endpoints) with no overflow, and its detailed
-route ended with no marker; its antenna rounds, ECO, finishing and
-sign-off had not ended at this landing, so the top's figures below are
-still R19's (R16's route with R19's ECO, on R19's tile views): setup
-missed by 0.010 ns on 1 endpoint (the scan-enable input to a tile), hold
-met, and flat timing reads 0.360 ns of register skew across the boundary
-on one pair.
+(R19: 0.687 ns) and clock slew at the typical corner on 5 pins. The top
+(run R21, built by the same `make signoff` on that tile's views) routes
+without a marker or antenna miss and meets setup (+0.037 ns) and hold
+(+0.044 ns) at sign-off, in every mode; it misses the slew limit of one
+SRAM data pin (0.846 ns against 0.595 at slow) and of one register's
+clock pin (169.67 ps against 150 at typical). Flat timing across the
+levels reads 0.453 ns of register skew across the boundary at the slow
+corner (u_drain.drain_req[0] to a tile's drain_req_q). The top's DRC had
+not ended at this landing.
 The databases, GDS and views below are these, and `signoff/pending` lists
 every miss with its figure.
 
@@ -127,18 +127,16 @@ finding or a failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. The landed tile is run R21's: `make signoff`
-in a clean clone of commit 0095701 with an empty build folder built it
-from RTL to GDS and views (`THREADS=10 ROUTE_THREADS=11`); its sign-off
-figures come from that target's `signoff run` (four jobs) and from
-`signoff run --record` on the same database. The top's figures are still
-R19's: R16's routed database (`9_route.odb`, flow of commit 5b79467),
-taken through the ECO, finishing, stream and view scripts of commit
-2fb8f5b on R19's tile views and GDS, with `signoff run --record` (every
-check but the DRC) and `make own-checks` on those databases; the top's
-DRC was not run on that GDS. R21's top, built by the same `make
-signoff` on R21's tile views, had not reached its sign-off at this
-landing.
+table is `runs/runs.rst`. The landed databases are run R21's: `make
+signoff` in a clean clone of commit 0095701 with an empty build folder
+built the tile from RTL to GDS and views (`THREADS=10 ROUTE_THREADS=11`);
+the top's step stopped on a missing make rule, and the target, started
+again in the same clone after commit 1a616d2 added the rule, took the
+tile as built and built the top to GDS and views. The sign-off figures
+come from that target's `signoff run` of each level (four jobs) and, for
+the tile, from `signoff run --record` on the same database; the own
+scripts' figures from `make own-checks` on the same databases. The
+top's DRC, mutants and later checks had not ended at this landing.
 CI (`bash .ci/run`) is run on a clean clone before each landing; its
 last result is given at the end of the Status section.
 
@@ -146,25 +144,25 @@ last result is given at the end of the Status section.
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | R21 sign-off run of the tile, R19 of the top |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R21 sign-off runs of both levels |
 | Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R19 sign-off run of the top |
 | Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R21 sign-off run of the tile |
 | Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.444 ns (TNS -7.133, 31 endpoints), hold met, with the band's blockage; -0.660 ns (TNS -11.045) in R18 and R20, without it | R21, open |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.215 ns (TNS -4.081, 51 endpoints), hold met, on the fitted estimate | R16, open |
-| Global route overflow | none | 0 at both levels in every route taken on | R16, R18 |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.259 ns (TNS -1.057, 19 endpoints), hold met | R21, open |
+| Global route overflow | none | 0 at both levels in every route taken on | R21 |
 | Tile detailed route | no marker | 91 markers after a second pass to iteration 40 (441 after the first pass's iteration 14), 76 in column `s` between x 350 and 450 um and y 500 and 700 um, passed on by the ECO; 58 antenna nets (no antenna round after a route with markers); R19, without the band's blockage: 66 (644 after the first pass) | R21, open |
-| Top detailed route | no marker | 0 markers; 171, 25 and 4 antenna nets repaired in three rounds, none left | R16 |
+| Top detailed route | no marker | 0 markers; 167 and 16 antenna nets repaired in two rounds, none left; the ECO's route 0 markers, 2 antenna nets repaired | R21 |
 | Tile slack, extracted at maximum RC | no negative slack | setup -0.347 ns (flow), -0.336 ns (sign-off, func slow, 27 endpoints, worst from the scalar operand to the base table registers); hold met (+0.011 ns at fast, flow) | R21, open |
-| Top slack, extracted at maximum RC | no negative slack | setup -0.021 ns (flow, 2 endpoints), -0.010 ns (sign-off, func slow, 1 endpoint, the scan-enable input into a tile); hold +0.038 ns at fast (flow), +0.042 ns (sign-off) | R19 ECO on R16's route, R19's tile views, open |
-| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.360 ns at slow on 1 of 2,554 register pairs (R18: 0.453 ns, 257 pairs over 0.300 ns), 0.198 ns at fast | R19, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.47% VDD, 0.45% VSS; top's own 0.82% VDD, 0.68% VSS; 1.29% VDD and 1.13% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates, R19 |
-| DRC, LVS | clean | tile: 25 LVS shorts and 14 DRC results (M2.b 10, M2.a 4), all at the route markers in column `s` (R21); top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not run on this GDS (R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks, the maximal deck unfinished) | R21, R19, R16, open |
-| Antennas | clean | tile: 58 nets (R21); top: none (R19) | R21, R19, open |
-| Netlist against RTL | equal | passes at both levels | R21 (tile), R19 (top) |
+| Top slack, extracted at maximum RC | no negative slack | setup +0.033 ns (flow), +0.037 ns (sign-off, func slow); hold +0.026 ns at fast (flow), +0.044 ns (sign-off, shift and capture fast) | R21 |
+| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q), 0.238 ns at fast; R19 on R19's databases: 0.360 ns | R21, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.39% VDD, 0.56% VSS; top's own 0.83% VDD, 0.68% VSS; 1.22% VDD and 1.25% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates, R21 |
+| DRC, LVS | clean | tile: 25 LVS shorts and 14 DRC results (M2.b 10, M2.a 4), all at the route markers in column `s`; top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not judged (R21's run had not ended; R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks) | R21, R16, open |
+| Antennas | clean | tile: 58 nets; top: none | R21, open |
+| Netlist against RTL | equal | passes at both levels | R21 |
 | Tile size | about 18,000 cells (estimate) | 38,669 cells without buffers (49,048 with), 48,487 at global route | R21 |
-| Top's own size | about 11,000 cells (estimate) | 16,274 cells at global route | R16 |
+| Top's own size | about 11,000 cells (estimate) | 16,389 cells at global route | R21 |
 | Utilization, tile | 58% start | 57.2% placed, 63.4% at global route | R21 |
-| Utilization, top | 52% start | 48.1% placed, 50.4% at global route | R16 |
+| Utilization, top | 52% start | 48.2% placed, 50.5% at global route | R21 |
 | Channels between tiles | at most 30 um | 29.76 um | R16 |
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
@@ -177,7 +175,7 @@ tile's flow figure (-0.690 ns) and sign-off's (-0.687 ns) agree within
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
 | `vsp_tile` | 820.32 | 1,391.04 | 57.2% placed, 63.4% at global route (R21); 57.1% and 63.2% in R18 |
-| `vsp_top` | 3,370.56 | 2,114.62 | 48.1% placed, 50.4% at global route (R16), counted outside the tile row |
+| `vsp_top` | 3,370.56 | 2,114.62 | 48.2% placed, 50.5% at global route (R21), counted outside the tile row |
 
 ## Status
 
@@ -195,19 +193,26 @@ Closed:
   and the views (the tile's abstract and a Liberty view for each corner,
   each written in a run of its own; the top's GDS, abstract, Liberty,
   netlist, SPEF and SDC).
-- The top's detailed route: no marker and no antenna miss (R16, and
-  after R19's ECO).
-- Sign-off checks passed: at both levels lock, design, size, structure,
-  equiv, rtl, placement, grid, crossings, parasitics, corners, bench,
-  coverage, mutants, gatesim, power, drop (ir), electrical, sdc,
-  constrained and exceptions; at the top also macros, antenna, routing
-  and clocks.
+- The top's detailed route: no marker and no antenna miss (R16, R19's
+  ECO, and R21 from a clean checkout).
+- The top's timing at sign-off: setup and hold met in every mode and
+  corner (R21).
+- Sign-off checks passed in R21: at the tile lock, design, bench,
+  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, grid, power, drop (ir), corners, parasitics, electrical,
+  sdc, constrained and exceptions; at the top lock, size, structure,
+  equiv, placement, antenna, crossings, grid, design, parasitics,
+  corners, power, routing, bench, constrained, exceptions, sdc, macros,
+  gatesim, coverage and drop (ir), and its slack check found nothing
+  under its pending row (since removed); the top's rtl, mutants and
+  record checks had not run at this landing (R19: passed).
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
   checks (`make own-checks`, `make own-cases`, `make xprop`,
-  `make xprop-cases`). On the landed databases the drop, scan shift,
-  floorplan and slice checks pass.
+  `make xprop-cases`). On R21's databases the drop, scan shift
+  (every chain of both levels), floorplan and slice checks pass; flat
+  timing fails (skew and the tile's setup).
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 - The tile's detailed route ends with 91 markers after its second pass
@@ -219,18 +224,21 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   markers on unrepaired.
 - Tile setup at the slow corner: -0.336 ns (27 endpoints); tile clock
   slew at the typical corner: 160.59 ps against 150 on 5 pins (R21).
-- Top setup at the slow corner: -0.010 ns on 1 endpoint (scan-enable
-  input into a tile), on R19's tile views.
-- Flat timing: register skew across the levels 0.360 ns at slow on one
-  pair (a register on a 467 um clock net that the ECO's balancing
-  leaves); setup -0.690 ns at slow, the tile's own paths (R19's
-  databases).
-- DRC: the top's DRC was not run on R19's GDS; on R16's GDS the top's
-  maximal deck ran for more than four hours without finishing.
-- `make signoff` from a clean checkout (R21) built and signed the tile
-  and built the top to its detailed route by this landing; the top's
-  antenna rounds, ECO, finishing, views and sign-off run and the own
-  scripts had not ended.
+- Top: slew 0.846 ns against 0.595 at one SRAM data pin (driven by the
+  buffer that carries its net across the SRAM row), and clock slew
+  169.67 ps against 150 at one register on a level-4 clock net (R21).
+- Flat timing: register skew across the levels 0.453 ns at slow
+  (u_drain.drain_req[0] to u_tile0's drain_req_q); setup -0.347 ns at
+  slow, the tile's own paths (R21).
+- DRC: the top's DRC on R21's GDS (with the kit's extra rules) had not
+  ended at this landing; on R16's GDS the top's maximal deck ran for
+  more than four hours without finishing.
+- `make signoff` from a clean checkout (R21) built both levels to GDS
+  and views and ran `signoff run` on each, but had not ended at this
+  landing: the top's DRC (and the checks after it) and the target's own
+  scripts were still to run. `make own-checks` was run on the same
+  databases beside it; `make own-cases` and the four-state simulation
+  were not run on them.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
