@@ -244,7 +244,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows.
 
-CI (`bash .ci/run`) passed on a clean clone of commit 0c45053 (476 seconds) with an empty HOME; later commits change only text.
+CI (`bash .ci/run`) passed on a clean clone of commit 01f6eb7 (444 seconds) with an empty HOME; later commits change only text.
 
 ## Use
 
