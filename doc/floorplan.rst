@@ -67,15 +67,25 @@ density target is 0.62 in place of 0.68. The extra rows go to the columns;
 the control band keeps its depth. From run R16c the target is 0.58, four
 points above the placed utilization (56%), so that global placement
 spreads the tile almost evenly and packs the scalar unit's tables no
-tighter than the rest (section 2.7). The sizes are listed in the table
-below.
+tighter than the rest (section 2.7).
+
+Metal3 is the tile's only horizontal routing layer, and the swizzle and
+operand buses cross every column on it. In run R21's routed tile the nets
+that crossed column ``s`` used 85 to 98% of its Metal3 tracks in 25 um
+windows over most of the column's height and in the north band, against
+50% over the whole tile, and the route's last 91 markers lay in those
+windows. The outline is therefore 80 rows (302.40 um) taller again, 448
+rows in all, so that the same nets find about 22% more horizontal tracks.
+The placed utilization falls to about 47%, and the density target to
+0.51. The band and the columns grow in proportion. The sizes are listed in
+the table below.
 
 ==================  ===================  =====================
 Item                Die                  Core
 ==================  ===================  =====================
 Width (um)          820.32               818.40
-Height (um)         1,391.04             1,383.48
-Area (um2)          1,141,098            1,132,240
+Height (um)         1,693.44             1,685.88
+Area (um2)          1,389,163            1,379,724
 ==================  ===================  =====================
 
 2.2 Bit slices
@@ -106,8 +116,9 @@ The columns span x = 0.96 to 166.56, 332.16, 488.16, 653.76 and 819.36 um.
 The shares put the band's south edge at y = 975.24 um (69 rows). At that
 depth the band filled to 85% once the clock tree and hold buffers were in,
 and its routes detoured by up to 1.8 ns (run R7), so the band is 96 rows
-deep. In the taller outline it starts at y = 1,024.38 um and the columns end
-there.
+deep. In the outline of run R14 it started at y = 1,024.38 um. In the
+present outline it is 117 rows deep and starts at y = 1,247.40 um, and the
+columns end there.
 
 Flip-flops are assigned to a region by name. Names in the register file carry
 the component, names of vec4 pipeline arrays carry the lane as their first
@@ -426,13 +437,13 @@ keep whole rows.
 =================  ===============  ============  ============================================
 Row                y (um)           Height (um)   Contents
 =================  ===============  ============  ============================================
-Tiles              0 to 1,391.04    1,391.04      ``u_tile0`` to ``u_tile3``
-Spine              to 1,572.48      181.44        Hub, constant arbiter and capture, feeder
-Row 1              to 1,691.26      118.78        Constant store, four 256x48 macros
-Channel 2          to 1,784.16      92.90         Vertex input, drain
-Row 2              to 1,902.94      118.78        Input and output buffers, four 256x48 macros
-Channel 3          to 1,995.84      92.90         Fetch capture, register port
-Row 3              to 2,114.62      118.78        Instruction banks, four 256x64 macros
+Tiles              0 to 1,693.44    1,693.44      ``u_tile0`` to ``u_tile3``
+Spine              to 1,874.88      181.44        Hub, constant arbiter and capture, feeder
+Row 1              to 1,993.66      118.78        Constant store, four 256x48 macros
+Channel 2          to 2,086.56      92.90         Vertex input, drain
+Row 2              to 2,205.34      118.78        Input and output buffers, four 256x48 macros
+Channel 3          to 2,298.24      92.90         Fetch capture, register port
+Row 3              to 2,417.02      118.78        Instruction banks, four 256x64 macros
 =================  ===============  ============  ============================================
 
 The instruction banks take the north row because they fill it but for
@@ -444,8 +455,9 @@ them. The buffer row in the middle leaves 984 um free for gaps.
 Channel 3 carries the nets along the fetch banks that channel 2 carried
 before (section 3.4), so it is as tall as channel 2, six rows more than the
 first floorplan. Every row above the tiles moved north by 151.20 um when the tile
-outline grew (section 2.1, run R14); their order and gaps are unchanged. The die is 3,370.56 by 2,114.62 um (7.13 mm2), and the core
-is the die up to the last whole row (2,113.02 um).
+outline grew in run R14, and by 302.40 um more in run R22 (section 2.1).
+Their order and gaps are unchanged. The die is 3,370.56 by 2,417.02 um
+(8.15 mm2), and the core is the die up to the last whole row (2,415.42 um).
 
 3.2 Macros
 ----------
@@ -459,18 +471,18 @@ Instance                                        x (um)      y (um)      Orient
 ``u_tile1``                                     850.08      0.00        R0
 ``u_tile2``                                     1,700.16    0.00        MY
 ``u_tile3``                                     2,550.24    0.00        MY
-``u_const_store.g_bank[0].u_low``               319.52      1,572.48    R0
-``u_const_store.g_bank[1].u_low``               992.80      1,572.48    R0
-``u_const_store.g_bank[0].u_high``              1,781.28    1,572.48    R0
-``u_const_store.g_bank[1].u_high``              2,454.56    1,572.48    R0
-``u_vertex_in.u_buffer_low``                    159.84      1,784.16    R0
-``u_vertex_in.u_buffer_high``                   916.16      1,784.16    R0
-``u_drain.u_buffer_low``                        1,857.92    1,784.16    R0
-``u_drain.u_buffer_high``                       2,614.24    1,784.16    R0
-``u_fetch_a.u_bank_even``                       0.00        1,995.84    R0
-``u_fetch_a.u_bank_odd``                        786.88      1,995.84    R0
-``u_fetch_b.u_bank_even``                       1,799.20    1,995.84    R0
-``u_fetch_b.u_bank_odd``                        2,586.08    1,995.84    R0
+``u_const_store.g_bank[0].u_low``               319.52      1,874.88    R0
+``u_const_store.g_bank[1].u_low``               992.80      1,874.88    R0
+``u_const_store.g_bank[0].u_high``              1,781.28    1,874.88    R0
+``u_const_store.g_bank[1].u_high``              2,454.56    1,874.88    R0
+``u_vertex_in.u_buffer_low``                    159.84      2,086.56    R0
+``u_vertex_in.u_buffer_high``                   916.16      2,086.56    R0
+``u_drain.u_buffer_low``                        1,857.92    2,086.56    R0
+``u_drain.u_buffer_high``                       2,614.24    2,086.56    R0
+``u_fetch_a.u_bank_even``                       0.00        2,298.24    R0
+``u_fetch_a.u_bank_odd``                        786.88      2,298.24    R0
+``u_fetch_b.u_bank_even``                       1,799.20    2,298.24    R0
+``u_fetch_b.u_bank_odd``                        2,586.08    2,298.24    R0
 ==============================================  ==========  ==========  ======
 
 Both low halves of the constant store sit west of the centre and both high
@@ -581,13 +593,13 @@ them. The regions are listed in the table below.
 ==========  ==============================  ================================  =====================================
 Region      x (um)                          y (um)                            Registers
 ==========  ==============================  ================================  =====================================
-Input       0 to 1,150.00                   1,691.26 to 1,784.16 (channel 2)  ``u_vertex_in``
-Preload     1,150.00 to 1,512.64            1,691.26 to 1,784.16 (channel 2)  ``u_vertex_in.read_data``
-Centre      1,512.64 to 1,857.92            1,691.26 to 1,784.16 (channel 2)  ``u_drain`` write stage
-Output      1,857.92 to 3,370.56            1,691.26 to 1,784.16 (channel 2)  ``u_drain`` output queue and stage
-Fetch A     0 to 1,300.00                   1,902.94 to 1,995.84 (channel 3)  ``u_fetch_a``
-Port        1,300.00 to 2,070.56            1,902.94 to 1,995.84 (channel 3)  ``u_reg_front``, ``u_reg_core``
-Fetch B     2,070.56 to 3,370.56            1,902.94 to 1,995.84 (channel 3)  ``u_fetch_b``
+Input       0 to 1,150.00                   1,993.66 to 2,086.56 (channel 2)  ``u_vertex_in``
+Preload     1,150.00 to 1,512.64            1,993.66 to 2,086.56 (channel 2)  ``u_vertex_in.read_data``
+Centre      1,512.64 to 1,857.92            1,993.66 to 2,086.56 (channel 2)  ``u_drain`` write stage
+Output      1,857.92 to 3,370.56            1,993.66 to 2,086.56 (channel 2)  ``u_drain`` output queue and stage
+Fetch A     0 to 1,300.00                   2,205.34 to 2,298.24 (channel 3)  ``u_fetch_a``
+Port        1,300.00 to 2,070.56            2,205.34 to 2,298.24 (channel 3)  ``u_reg_front``, ``u_reg_core``
+Fetch B     2,070.56 to 3,370.56            2,205.34 to 2,298.24 (channel 3)  ``u_fetch_b``
 ==========  ==============================  ================================  =====================================
 
 The preload capture sits next to the centre gaps, where its bus leaves for
@@ -595,7 +607,7 @@ the hub. The drain's output stage (``output_``, ``vout_``, the queue and the
 read side) sits with the output queue at the output buffer and the
 ``vout_`` pins. The centre gaps of all three rows are kept free of cells by
 placement blockages, so that all their tracks serve the buses of section 3.3,
-but for the top 59 um of row 3's gap (y 2,055.00 to 2,114.62 um, about 15
+but for the top 59 um of row 3's gap (y 2,357.40 to 2,417.02 um, about 15
 rows), which holds the buffers of the north edge's pins. With the whole gap
 blocked (up to run R15) the legalizer put those buffers below the row in the
 gap's south-west corner, 77 of them in one 50 um square, and the detailed
@@ -613,8 +625,8 @@ over the centre gap of row 3, with the clock at the centre of the edge.
 ================================================  ======  ===========  ====================
 Ports                                             Edge    Layers       Range (um)
 ================================================  ======  ===========  ====================
-``vin_*``                                         West    M3, M5       y 1,696 to 1,779
-``vout_*``                                        East    M3, M5       y 1,696 to 1,779
+``vin_*``                                         West    M3, M5       y 1,998 to 2,081
+``vout_*``                                        East    M3, M5       y 1,998 to 2,081
 ``reg_*``, ``pclk``, ``prst_n``                   North   M2, M4       x 1,576 to 1,675
 ``clk``                                           North   M4           x 1,685.28
 ``rst_n``, ``scan_*``, ``test_mode``              North   M2, M4       x 1,695 to 1,795
@@ -716,7 +728,7 @@ gcell at the spine's east edge (x 1,786 um, y 1,498 um). R16's global route
 then had no overflow, and its detailed route ended without a marker after
 iteration 13.
 
-Below row 1's centre gap (x 1,560 to 1,810 um, y 1,391.04 to 1,572.48 um)
+Below row 1's centre gap (x 1,560 to 1,810 um, y 1,693.44 to 1,874.88 um)
 Metal2 keeps only 40% of its capacity in the global route, so that the
 buses come down on Metal4 and leave Metal2 to the pins of the hub's cells.
 The detailed routes of runs R9 and R11 stalled on Metal2 shorts among the

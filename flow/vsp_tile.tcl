@@ -23,8 +23,8 @@ set synth_abc_load       6.0
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set die_area          {0 0 820.32 1391.04}
-set core_area         {0.96 3.78 819.36 1387.26}
+set die_area          {0 0 820.32 1693.44}
+set core_area         {0.96 3.78 819.36 1689.66}
 set signal_layers     Metal2-Metal4
 set layer_adjustment  {Metal2 0.65 Metal3 0.5 Metal4 0.15}
 set row_min_width     0
@@ -69,22 +69,15 @@ set pdn_macro_grids   {}
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-# The outline is 40 rows taller than the first one (1,239.84 um), which
-# filled 67% of its core at the global route and stalled the detailed route
-# on Metal2 and Metal3 in the datapath columns (runs R8 and R12). The
-# density target follows it down, so that no part of a column is packed
-# tighter than the whole tile was. At 0.62 the scalar tables' gates packed
-# to about 65% in 50 um squares, and their square held most of the detailed
-# route's markers (runs R14 and R15) and, in run R16, an overflowing Metal3
-# gcell in the global route. At 0.58, four points above the placed
-# utilization (56%), global placement spreads the tile almost evenly; with
-# Metal3 at no adjustment as well (section Routing), the global route of
-# run R16c met setup within 0.021 ns, hold at both corners, and had no
-# overflow in any of its routes. Its detailed route still kept more markers
-# than R15's at each iteration (2,509 after the tenth against 1,757), in
-# the same strip at the east edge of column s, so the density target does
-# not cure that strip.
-set place_density     0.58
+# The outline is 120 rows taller than the first one (1,239.84 um). Metal3 is
+# the only horizontal routing layer, and the swizzle and operand buses cross
+# every column on it. In run R21 (368 rows) the nets crossing column s used
+# 85 to 98% of its Metal3 tracks in 25 um windows over most of the column's
+# height and the north band, against 50% over the whole tile, and the
+# detailed route's last markers lay there. With 80 more rows the same nets
+# find about 22% more tracks. The density target follows the placed
+# utilization (about 47%) a few points above it.
+set place_density     0.51
 set place_timing      1
 set place_routability 0
 set util_exclude      {}
@@ -115,17 +108,8 @@ set congestion_map    0
 set place_padding_cones {u_scalar.m2_base*_reg/D u_scalar.m2_step*_reg/D}
 set place_padding_sites 2
 
-# Of the 482 shorts that R18's first detailed pass left, about 270 lay in
-# column y's east edge, between x 310 and 326 um and y 350 and 660 um, where the
-# vector unit's component-y logic and the scalar base tables' gates met at
-# 72% cell density (the strip from x 300 to 350 um held 57%, the tile
-# 63%); 530 of that strip's gates feed the base registers. A partial
-# blockage over that band caps its density in the global placement at 45%:
-# in run R20's trial the band came out at 45%, its western neighbour at 80%
-# (against 89%), the strip's Metal2 and Metal3 guides fell by 13% and 29%, and the
-# global route read -0.444 ns (TNS -7.133) against -0.660 (-11.045), with
-# no overflow.
-set place_partial_blockages {306 380 330 640 45}
+set place_partial_blockages {}
+
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -207,10 +191,11 @@ set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 # column as x0 x1 in um. At most slice_fill of a row's length inside a column
 # goes to flip-flops.
 #
-# The band is 96 rows deep with flip-flops on at most 45% of a row. At 69
+# The band is 117 rows deep with flip-flops on at most 45% of a row. At 69
 # rows and 60% it filled to 85% once the clock tree and hold buffers were in,
-# and its routes on Metal2 to Metal4 then detoured by up to 1.8 ns.
-set slice_band_y      1024.38
+# and its routes on Metal2 to Metal4 then detoured by up to 1.8 ns. It grew
+# with the outline, in proportion to the columns below it.
+set slice_band_y      1247.40
 set slice_fill        0.45
 
 # The limit holds in windows of about 40 um of each row. With the whole row

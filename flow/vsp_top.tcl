@@ -21,8 +21,8 @@ set synth_abc_load    6.0
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set die_area          {0 0 3370.56 2114.62}
-set core_area         {0 0 3370.56 2113.02}
+set die_area          {0 0 3370.56 2417.02}
+set core_area         {0 0 3370.56 2415.42}
 set signal_layers     Metal2-Metal5
 set layer_adjustment  {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
@@ -45,9 +45,9 @@ set row_halo          {2.0 4.0}
 # 50 um square held all but three of the detailed route's last markers
 # (run R15b).
 set place_blockages {
-  1589.28 1572.48 1781.28 1691.26
-  1512.64 1784.16 1857.92 1902.94
-  1571.36 1995.84 1799.20 2055.00
+  1589.28 1874.88 1781.28 1993.66
+  1512.64 2086.56 1857.92 2205.34
+  1571.36 2298.24 1799.20 2357.40
 }
 
 # Instance pattern, lower-left corner in um, orientation. Tiles 2 and 3 are
@@ -58,48 +58,48 @@ set macros {
   {^u_tile1$}                             850.08 0.00 R0
   {^u_tile2$}                            1700.16 0.00 MY
   {^u_tile3$}                            2550.24 0.00 MY
-  {^u_const_store\.g_bank\[0\]\.u_low\.}   319.52 1572.48 R0
-  {^u_const_store\.g_bank\[1\]\.u_low\.}   992.80 1572.48 R0
-  {^u_const_store\.g_bank\[0\]\.u_high\.} 1781.28 1572.48 R0
-  {^u_const_store\.g_bank\[1\]\.u_high\.} 2454.56 1572.48 R0
-  {^u_vertex_in\.u_buffer_low\.}           159.84 1784.16 R0
-  {^u_vertex_in\.u_buffer_high\.}          916.16 1784.16 R0
-  {^u_drain\.u_buffer_low\.}              1857.92 1784.16 R0
-  {^u_drain\.u_buffer_high\.}             2614.24 1784.16 R0
-  {^u_fetch_a\.u_bank_even\.}                0.00 1995.84 R0
-  {^u_fetch_a\.u_bank_odd\.}               786.88 1995.84 R0
-  {^u_fetch_b\.u_bank_even\.}             1799.20 1995.84 R0
-  {^u_fetch_b\.u_bank_odd\.}              2586.08 1995.84 R0
+  {^u_const_store\.g_bank\[0\]\.u_low\.}   319.52 1874.88 R0
+  {^u_const_store\.g_bank\[1\]\.u_low\.}   992.80 1874.88 R0
+  {^u_const_store\.g_bank\[0\]\.u_high\.} 1781.28 1874.88 R0
+  {^u_const_store\.g_bank\[1\]\.u_high\.} 2454.56 1874.88 R0
+  {^u_vertex_in\.u_buffer_low\.}           159.84 2086.56 R0
+  {^u_vertex_in\.u_buffer_high\.}          916.16 2086.56 R0
+  {^u_drain\.u_buffer_low\.}              1857.92 2086.56 R0
+  {^u_drain\.u_buffer_high\.}             2614.24 2086.56 R0
+  {^u_fetch_a\.u_bank_even\.}                0.00 2298.24 R0
+  {^u_fetch_a\.u_bank_odd\.}               786.88 2298.24 R0
+  {^u_fetch_b\.u_bank_even\.}             1799.20 2298.24 R0
+  {^u_fetch_b\.u_bank_odd\.}              2586.08 2298.24 R0
 }
 
 # Nets through the gaps of the macro rows (name, bottom of the row, x0, x1,
 # nets) and across the busiest cut of the spine (y0, y1, nets), as counted in
 # the floorplan document.
 set route_gaps {
-  row1_west    1572.48    0.00  319.52 148
-  row1_gap1    1572.48  916.00  992.80 148
-  row1_centre  1572.48 1589.28 1781.28 384
-  row1_gap3    1572.48 2377.76 2454.56 148
-  row1_east    1572.48 3051.04 3370.56 148
-  row2_west    1784.16    0.00  159.84 148
-  row2_gap1    1784.16  756.32  916.16 148
-  row2_centre  1784.16 1512.64 1857.92 170
-  row2_gap3    1784.16 2454.40 2614.24 148
-  row2_east    1784.16 3210.72 3370.56 148
-  row3_centre  1995.84 1571.36 1799.20 100
+  row1_west    1874.88    0.00  319.52 148
+  row1_gap1    1874.88  916.00  992.80 148
+  row1_centre  1874.88 1589.28 1781.28 384
+  row1_gap3    1874.88 2377.76 2454.56 148
+  row1_east    1874.88 3051.04 3370.56 148
+  row2_west    2086.56    0.00  159.84 148
+  row2_gap1    2086.56  756.32  916.16 148
+  row2_centre  2086.56 1512.64 1857.92 170
+  row2_gap3    2086.56 2454.40 2614.24 148
+  row2_east    2086.56 3210.72 3370.56 148
+  row3_centre  2298.24 1571.36 1799.20 100
 }
-set route_spine {1391.04 1572.48 409}
+set route_spine {1693.44 1874.88 409}
 
 # Pin groups: edge, range along it in um, ports. The north edge's pins lie
 # over the centre gap of the instruction row, with the clock at its centre.
 set pin_layers_vertical    {Metal2 Metal4}
 set pin_layers_horizontal  {Metal3 Metal5}
 set pin_fixed {
-  clk Metal4 1685.28 2114.62
+  clk Metal4 1685.28 2417.02
 }
 set pin_groups {
-  input    left  1696 1779 {vin_*}
-  output   right 1696 1779 {vout_*}
+  input    left  1998 2081 {vin_*}
+  output   right 1998 2081 {vout_*}
   register top   1576 1675 {reg_* pclk prst_n}
   test     top   1695 1795 {rst_n scan_* test_mode}
 }
@@ -143,15 +143,15 @@ set pdn_macro_grids {
 set place_density     0.55
 set place_timing      1
 set place_routability 1
-set util_exclude      {0 0 3370.56 1391.04}
+set util_exclude      {0 0 3370.56 1693.44}
 set congestion_map    1
 
 # Macro rows and their gaps, in the order in which nets are led through them
 # (bottom, top, gaps as x0 x1 in um). Row 2 is given only the part of its
 # centre gap that lies over row 1's, so that a buffer there serves both rows.
 set cross_rows {
-  row2 {1784.16 1902.94 {0.00 159.84 756.32 916.16 1589.28 1781.28 2454.40 2614.24 3210.72 3370.56}}
-  row1 {1572.48 1691.26 {0.00 319.52 916.00 992.80 1589.28 1781.28 2377.76 2454.56 3051.04 3370.56}}
+  row2 {2086.56 2205.34 {0.00 159.84 756.32 916.16 1589.28 1781.28 2454.40 2614.24 3210.72 3370.56}}
+  row1 {1874.88 1993.66 {0.00 319.52 916.00 992.80 1589.28 1781.28 2377.76 2454.56 3051.04 3370.56}}
 }
 set cross_buffer      sg13g2_buf_4
 
@@ -201,7 +201,7 @@ set route_layer_adjustment {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 # that the buses come down on Metal4 and leave Metal2 to the cells' pins.
 # Each entry: layer, adjustment, x0 y0 x1 y1 in um.
 set route_region_adjustment {
-  Metal2 0.6 1560.00 1391.04 1810.00 1572.48
+  Metal2 0.6 1560.00 1693.44 1810.00 1874.88
 }
 set route_overflow_limit  0
 
@@ -259,13 +259,13 @@ set view_sdc_corner       slow
 set slice_columns     {}
 set slice_fill        0.6
 set slice_regions {
-  input       0.00 1691.26 1150.00 1784.16
-  preload  1150.00 1691.26 1512.64 1784.16
-  centre   1512.64 1691.26 1857.92 1784.16
-  output   1857.92 1691.26 3370.56 1784.16
-  fetch_a     0.00 1902.94 1300.00 1995.84
-  port     1300.00 1902.94 2070.56 1995.84
-  fetch_b  2070.56 1902.94 3370.56 1995.84
+  input        0.00 1993.66 1150.00 2086.56
+  preload   1150.00 1993.66 1512.64 2086.56
+  centre    1512.64 1993.66 1857.92 2086.56
+  output    1857.92 1993.66 3370.56 2086.56
+  fetch_a      0.00 2205.34 1300.00 2298.24
+  port      1300.00 2205.34 2070.56 2298.24
+  fetch_b   2070.56 2205.34 3370.56 2298.24
 }
 set slice_rules {
   {^u_fetch_a\.}                                                        fetch_a
@@ -282,7 +282,9 @@ set slice_rules {
 # -----------------------------------------------------------------------------
 # A register whose clock slew at the slow corner exceeds this (ns) gets a
 # buffer of its own beside it, as a far one does (eco_clock_sink_distance).
-set eco_clock_sink_slew     0.25
+# At 0.25 ns, u_drain.slots_used[1]_reg read 169.67 ps at sign-off's typical
+# corner in run R21 (the limit is 150). The tile's value holds here too.
+set eco_clock_sink_slew     0.21
 
 # Scan links longer than this (um) leave their driver through a buffer of
 # their own where the driver's setup slack is below eco_scan_link_slack (ns);
@@ -298,6 +300,11 @@ set eco_scan_link_buffer   sg13g2_buf_4
 # 0.55 ns and outputs under 56 fF.
 set eco_macro_pin_slew 0.55
 set eco_macro_pin_load 0.056
+
+# An input pin farther than this (um) from its driver gets a buffer of its
+# own instead (run R21: 0.846 ns at 370 um, after resizing).
+set eco_macro_pin_distance 150
+set eco_macro_pin_buffer   sg13g2_buf_4
 
 # Registers that exchange data with a tile are clocked within the window
 # (ns) of the tile's registers at the slow corner, the tile's taken as its

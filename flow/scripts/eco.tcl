@@ -277,6 +277,10 @@ proc buffer_long_scan_links {distance slack master {insert 1}} {
 # eco_macro_pin_slew (ns) gets its net's driver one size up; an output pin
 # whose net exceeds eco_macro_pin_load (pF) gets the buffers and inverters
 # among its loads one size down. With resize 0 the pins are only counted.
+# An input farther than distance (um) from its driver gets a buffer of its
+# own beside it instead, since the wire sets its slew: at the top of run
+# R21 a row-crossing buffer 370 um away, resized to sg13g2_buf_8, still gave
+# A_DIN[20] of a constant macro 0.846 ns at sign-off.
 proc next_size {master step} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
     return ""
@@ -306,8 +310,9 @@ proc net_load {net} {
   return $high
 }
 
-proc size_macro_pin_nets {slew_limit load_limit {resize 1}} {
+proc size_macro_pin_nets {slew_limit load_limit {resize 1} {distance 1e9} {buffer ""}} {
   set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
   set count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::macro_masters} {
@@ -325,12 +330,39 @@ proc size_macro_pin_nets {slew_limit load_limit {resize 1}} {
         if {$slew <= $slew_limit} {
           continue
         }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far 0
         foreach other [$net getITerms] {
           if {[$other isOutputSignal]} {
+            set source [$other getBBox]
+            set length [expr {(abs(([$source xMin] + [$source xMax]) / 2 - $x)
+                               + abs(([$source yMin] + [$source yMax]) / 2 - $y)) / double($unit)}]
+            if {$length > $distance} {
+              set far 1
+            }
             lappend changes [$other getInst] 1
           }
         }
         set what "slew $slew ns"
+        if {$far && $buffer ne ""} {
+          incr count
+          if {!$resize} {
+            continue
+          }
+          set name macrobuf_$count
+          set inst_new [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+          $inst_new setLocation $x $y
+          $inst_new setPlacementStatus PLACED
+          [$inst_new findITerm A] connect $net
+          set branch [odb::dbNet_create $block ${name}_net]
+          [$inst_new findITerm X] connect $branch
+          $iterm disconnect
+          $iterm connect $branch
+          puts [format "eco: [get_full_name $pin] ($what): %s beside it, %.0f um from its driver" $name $length]
+          continue
+        }
       } elseif {[$iterm isOutputSignal]} {
         set load [net_load [get_nets -of_objects $pin]]
         if {$load <= $load_limit} {
@@ -444,7 +476,7 @@ if {[info exists eco_scan_link_distance]} {
   incr failing [buffer_long_scan_links $eco_scan_link_distance $eco_scan_link_slack "" 0]
 }
 if {[info exists eco_macro_pin_slew]} {
-  incr failing [size_macro_pin_nets $eco_macro_pin_slew $eco_macro_pin_load 0]
+  incr failing [size_macro_pin_nets $eco_macro_pin_slew $eco_macro_pin_load 0 $eco_macro_pin_distance]
 }
 if {[info exists eco_boundary_window]} {
   incr failing
@@ -529,7 +561,7 @@ if {[info exists eco_scan_link_distance]} {
   read_extracted
 }
 if {[info exists eco_macro_pin_slew]} {
-  size_macro_pin_nets $eco_macro_pin_slew $eco_macro_pin_load
+  size_macro_pin_nets $eco_macro_pin_slew $eco_macro_pin_load 1 $eco_macro_pin_distance $eco_macro_pin_buffer
   estimate_parasitics -placement
   read_extracted
 }
