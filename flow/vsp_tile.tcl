@@ -156,7 +156,6 @@ set route_overflow_limit  0
 set rc_corner_factors     {slow 1.12 fast 0.88}
 set route_repair          2
 set route_setup_margin    0.05
-set eco_setup_margin      0.05
 set antenna_diode         sg13g2_antennanp
 set antenna_iterations    5
 set antenna_ratio_margin  30
@@ -228,6 +227,15 @@ set slice_rules {
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
+# Setup is repaired to a margin, with buffers as well as sizing. Nets that
+# the repair changes are timed on their placement until they are routed
+# again, which reads them short: in run R22 a pin swap that met a 0.05 ns
+# margin left a clock gate's enable at -0.178 ns after the ECO's route
+# (-0.075 ns before). With a margin of 0.25 ns and buffering, two buffers
+# and three larger cells took it to +0.256 ns, and the route kept no marker.
+set eco_setup_margin      0.25
+set eco_setup_buffering   1
+
 # Scan links longer than this (um) leave their driver through a buffer of
 # their own where the driver's setup slack is below eco_scan_link_slack (ns):
 # run R17's final database had 12 such links, 4 on failing drivers.

@@ -572,13 +572,20 @@ if {[info exists eco_macro_pin_slew]} {
 # diodes (RSZ-0074, GRT-0703), and the nets that repair_design buffered were
 # routed again with detours of up to ten times their length (net11117:
 # 4,077 um for pins 740 um apart, -3.527 ns), so slew and capacitance misses
-# are left to the placement and route stages. Nets that the repair changes
+# are left to the placement and route stages. A level that sets
+# eco_setup_buffering lets the setup repair insert buffers as well, where
+# sizing alone cannot reach its margin. Nets that the repair changes
 # are estimated from their placement, and the extracted parasitics are read
 # again over the estimate of the others.
 estimate_parasitics -placement
 read_extracted
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal
+if {[info exists eco_setup_buffering] && $eco_setup_buffering} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning \
+    -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $repair_hold_margin
 if {![info exists eco_relief_slack]} {
   set eco_relief_slack 0
