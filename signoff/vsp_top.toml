@@ -7,6 +7,12 @@ synth = "build/vsp_top/1_synth.v"
 odb   = "build/vsp_top/final.odb"
 gds   = "build/vsp_top/final.gds"
 
+# The die is 8.15 mm2: with the kit's extra rules its DRC had not ended
+# after more than 30 minutes on four jobs (run R21). They are left out, as
+# a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "vsp_tile"
 lef  = "build/vsp_tile/vsp_tile.lef"

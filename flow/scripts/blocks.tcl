@@ -54,12 +54,33 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# Nets one level above the leaves: nets that drive a leaf net's buffer.
+proc tree_parents {root} {
+  set leaves [tree_leaves $root]
+  set parents {}
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL" && [$input getNet] ni $parents} {
+          lappend parents [$input getNet]
+        }
+      }
+    }
+  }
+  return $parents
+}
+
 # Each SRAM's clock pin gets a buffer of its own beside the pin, on the
-# nearest leaf net of the registers' tree that has a load to spare, so that
-# it is clocked with the registers. Tied to the leaf net directly, the pins
+# nearest net one level above the registers' leaves that has a load to
+# spare, so that the buffer stands level with the leaf buffers and the SRAM
+# is clocked with the registers. Tied to the leaf net directly, the pins
 # lay 75 to 740 um from their drivers, and once Metal5's capacitance was
 # fitted to the extraction one read a 2.08 ns slew and a 2.5 ns hold time
-# at the slow corner (-1.923 ns hold).
+# at the slow corner (-1.923 ns hold). Behind a buffer on a leaf net they
+# were clocked one buffer after the registers: in run R22 a drain buffer's
+# buffer sat on a leaf 316 um away, and its read path, whose clock-to-output
+# is 5.7 ns at slow, missed setup by 0.509 ns at the global route.
 proc attach_sram_clocks {detached fanout_limit} {
   set index 0
   foreach item $detached {
@@ -71,7 +92,7 @@ proc attach_sram_clocks {detached fanout_limit} {
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
-    foreach net [tree_leaves $root] {
+    foreach net [tree_parents $root] {
       set loads [expr {[llength [$net getITerms]] - 1}]
       if {$loads >= $fanout_limit} {
         continue
@@ -87,7 +108,7 @@ proc attach_sram_clocks {detached fanout_limit} {
       }
     }
     if {$best eq ""} {
-      error "no leaf net of [$root getName] can take [[$pin getInst] getName]"
+      error "no net of [$root getName] can take [[$pin getInst] getName]"
     }
     set branch [place_clock_buffer clkbuf_sram_[incr index] $::cts_sram_buffer [lindex $best 1] $px $py]
     $pin connect $branch
