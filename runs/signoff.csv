@@ -1,17 +1,17 @@
 name,figure,value
 vsp_tile,bench_cycles_per_vertex,20.36
-vsp_tile,cell_area_um2,717466
-vsp_tile,core_area_um2,1.13224e+06
-vsp_tile,die_area_um2,1.1411e+06
+vsp_tile,cell_area_um2,712742
+vsp_tile,core_area_um2,1.37972e+06
+vsp_tile,die_area_um2,1.38916e+06
 vsp_tile,excepted_endpoints,0
 vsp_tile,exceptions,2
-vsp_tile,hold_slack_ns,0.010606
+vsp_tile,hold_slack_ns,0.01509
 vsp_tile,period_ns,7.5
-vsp_tile,power_mw,16.2574
-vsp_tile,setup_slack_ns,-0.336386
+vsp_tile,power_mw,15.3394
+vsp_tile,setup_slack_ns,0.262006
 vsp_tile,synth_cells,49048
 vsp_tile,timed_endpoints,32977
-vsp_tile,wire_length_um,3.0109e+06
+vsp_tile,wire_length_um,2.74122e+06
 vsp_top,bench_cycles_per_vertex,20.36
 vsp_top,cell_area_um2,289769
 vsp_top,core_area_um2,7.12206e+06
