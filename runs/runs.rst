@@ -151,6 +151,21 @@ R21   ``vsp_tile``, 0095701, clean   ECO        -0.347    -2.945    0.011      -
       checkout, ``make signoff``     (passed
                                      on) and
                                      final
+R22   ``vsp_tile``, 908ca29,         global     -0.312    -3.789    0.050      0                  --      --
+      448 rows                       route
+R22   ``vsp_tile``, 908ca29          detailed   --        --        --         --                 0       --
+                                     route
+R22   ``vsp_tile``, 908ca29          ECO and    -0.178    -0.178    0.016      --                 0       --
+                                     final
+R22   ``vsp_tile``, 5f76d76, ECO     ECO and    0.256     0.000     0.016      --                 0       712,714
+      buffering, 0.25 ns margin      final
+R22   ``vsp_top``, 69c7f5b, SRAM     global     -0.509    -40.326   0.050      0                  --      --
+      clocks on leaves               route
+R22   ``vsp_top``, 482dc46           global     -0.216    -5.430    0.051      0                  --      --
+                                     route
+R22   ``vsp_top``, 482dc46           detailed   --        --        --         --                 332     --
+                                     route,
+                                     not ended
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -182,4 +197,5 @@ R18  ``r18_rtl_check_eco.rst``
 R19  ``r19_second_pass_boundary.rst``
 R20  ``r20_clean_checkout_band.rst``
 R21  ``r21_make_signoff.rst``
+R22  ``r22_taller_tile.rst``
 ===  ============================================

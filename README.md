@@ -12,44 +12,39 @@ registers, are in `doc/`.
 
 ![Top GDS, run R16's route with run R19's ECO and the tile of run R19](runs/images/vsp_top_final.png)
 
-![Tile GDS, run R21](runs/images/vsp_tile_final.png)
+![Tile GDS, run R22](runs/images/vsp_tile_final.png)
 
-The design is **not signed off**. Both levels go through the whole flow
-to GDS and through `signoff run`, dirty. The tile (run R21, built by
-`make signoff` from a clean checkout) ends its detailed route with 91
-router markers (R19: 66), 76 of them in column `s` between x 350 and
-450 um and y 500 and 700 um, which its routing check, DRC (14 results)
-and LVS (25 shorts) show; it misses setup by 0.336 ns at the slow corner
-(R19: 0.687 ns) and clock slew at the typical corner on 5 pins. The top
-(run R21, built by the same `make signoff` on that tile's views) routes
-without a marker or antenna miss and meets setup (+0.037 ns) and hold
-(+0.044 ns) at sign-off, in every mode; it misses the slew limit of one
-SRAM data pin (0.846 ns against 0.595 at slow) and of one register's
-clock pin (169.67 ps against 150 at typical). Flat timing across the
-levels reads 0.453 ns of register skew across the boundary at the slow
-corner (u_drain.drain_req[0] to a tile's drain_req_q). The top's DRC had
-not ended at this landing.
-The databases, GDS and views below are these, and `signoff/pending` lists
-every miss with its figure.
+The tile is **signed off**; the top is **not**. Run R22 made the tile 80
+rows taller (820.32 by 1,693.44 um), since Metal3, its only horizontal
+routing layer, was at 85 to 98% of its tracks where R21's last route
+markers lay. The tile then routed without a marker in its first pass
+(iteration 7, 20 minutes on ten threads, against 91 markers after 3 hours
+25 minutes in R21), and with an ECO that may buffer as well as size,
+`signoff run` reads SIGNOFF PASS: setup +0.262 ns and hold +0.015 ns,
+DRC, LVS, antennas, clock slew, drop, mutants and coverage all passing.
+The top's rows moved north with the tile, so the top is being built
+again on the signed-off tile's views; at this landing its detailed route
+had not ended (332 markers after iteration 9, slower than R21's), and the
+top has no R22 sign-off. The top's figures below are R21's on R21's tile
+unless marked R22, and `signoff/pending` keeps R21's top misses.
 
-Run R21 ran `make signoff` in a clean clone with an empty build folder.
-The tile, with the partial placement blockage over the band at column
-`y`'s east edge (R20), repeated R20's trial: global route -0.444 ns
-(R18: -0.660), first detailed pass 441 markers (R18: 644); its second
-pass ended with 91, against R19's 66 without the blockage, the residue
-now in column `s`. Synthesis to the routed tile took 3 hours 34 minutes
-(the route on eleven threads, beside other runs). The top's step first
-stopped on a missing make rule (fixed); the target was started again in
-the same clone and took the tile as built. Trials of a repair stage for
-the route's markers (cells near them spread, their nets laid again) made
-the first pass's 441 markers no fewer than 408, and were not kept
-(record `runs/r21_make_signoff.rst`).
+Run R22 took the tile from R21's synthesis (its inputs unchanged) with
+`make tile THREADS=10 ROUTE_THREADS=10`, and rebuilt it from its global
+route once the ECO's settings changed; the global and detailed routes
+repeated their figures exactly. The top then started on the tile's final
+views with `make top-gds top-views THREADS=10 ROUTE_THREADS=10`. Its
+first start read -0.509 ns at the global route on an SRAM read path,
+because the SRAM's clock buffer hung on a leaf net 316 um away, one
+buffer after the registers; SRAM clock buffers now hang one level above
+the leaves, and the restarted top read -0.216 ns there (record
+`runs/r22_taller_tile.rst`).
 
-Runs R15 to R21 changed the flow and the RTL for the causes that R14
+Runs R15 to R22 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
 `runs/r16_tile_density_top_gap.rst`, `runs/r17_table_bits.rst`,
 `runs/r18_rtl_check_eco.rst`, `runs/r19_second_pass_boundary.rst`,
-`runs/r20_clean_checkout_band.rst` and `runs/r21_make_signoff.rst`):
+`runs/r20_clean_checkout_band.rst`, `runs/r21_make_signoff.rst` and
+`runs/r22_taller_tile.rst`):
 
 - The wire estimate before extraction takes Metal3's and Metal5's
   capacitance fitted to the kit's extraction and scales each layer by the
@@ -107,6 +102,18 @@ showed (records `runs/r15_fitted_estimate.rst`,
   flow, each step writes its exit status and the target fails if any
   step failed; the final stage's netlist has a make rule, without which
   the top's views could not be made in an empty build folder.
+- Tile outline (R22): 448 rows in place of 368, the band and the columns
+  grown in proportion, the density target 0.51, the band's blockage of
+  R20 dropped; every row of the top above the tiles 302.40 um further
+  north.
+- Tile ECO (R22): setup is repaired to a 0.25 ns margin with buffers as
+  well as sizing, since nets that a repair touches read short on their
+  placement estimate until they are routed again.
+- Top (R22): each SRAM's clock buffer hangs one level above the
+  registers' leaves; an SRAM input far from its driver gets a buffer of
+  its own in the ECO; the ECO gives a register its own clock buffer from
+  0.21 ns of clock slew at slow; the top's DRC leaves out the kit's extra
+  rules, as a release run does above 10,000 cells.
 
 ## RTL freeze
 
@@ -127,16 +134,15 @@ finding or a failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. The landed databases are run R21's: `make
-signoff` in a clean clone of commit 0095701 with an empty build folder
-built the tile from RTL to GDS and views (`THREADS=10 ROUTE_THREADS=11`);
-the top's step stopped on a missing make rule, and the target, started
-again in the same clone after commit 1a616d2 added the rule, took the
-tile as built and built the top to GDS and views. The sign-off figures
-come from that target's `signoff run` of each level (four jobs) and, for
-the tile, from `signoff run --record` on the same database; the own
-scripts' figures from `make own-checks` on the same databases. The
-top's DRC, mutants and later checks had not ended at this landing.
+table is `runs/runs.rst`. The tile's figures come from run R22, at
+commit 69c7f5b (`make tile THREADS=10 ROUTE_THREADS=10` in a working
+build folder, from R21's synthesis, whose inputs were unchanged) and
+from `signoff run --record` of its final database (four jobs). The
+top's figures marked R22 come from its flow at commit 482dc46 on that
+tile's views, up to the global route; the others come from run R21
+(`make signoff` in a clean clone of commit 0095701, with the fix of
+commit 1a616d2), on R21's shorter tile and the top's outline before it
+moved north, and are not figures of the present settings.
 CI (`bash .ci/run`) is run on a clean clone before each landing; its
 last result is given at the end of the Status section.
 
@@ -144,25 +150,25 @@ last result is given at the end of the Status section.
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | R21 sign-off runs of both levels |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R22 sign-off run of the tile, R21 of the top |
 | Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R19 sign-off run of the top |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R21 sign-off run of the tile |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.444 ns (TNS -7.133, 31 endpoints), hold met, with the band's blockage; -0.660 ns (TNS -11.045) in R18 and R20, without it | R21, open |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.259 ns (TNS -1.057, 19 endpoints), hold met | R21, open |
-| Global route overflow | none | 0 at both levels in every route taken on | R21 |
-| Tile detailed route | no marker | 91 markers after a second pass to iteration 40 (441 after the first pass's iteration 14), 76 in column `s` between x 350 and 450 um and y 500 and 700 um, passed on by the ECO; 58 antenna nets (no antenna round after a route with markers); R19, without the band's blockage: 66 (644 after the first pass) | R21, open |
-| Top detailed route | no marker | 0 markers; 167 and 16 antenna nets repaired in two rounds, none left; the ECO's route 0 markers, 2 antenna nets repaired | R21 |
-| Tile slack, extracted at maximum RC | no negative slack | setup -0.347 ns (flow), -0.336 ns (sign-off, func slow, 27 endpoints, worst from the scalar operand to the base table registers); hold met (+0.011 ns at fast, flow) | R21, open |
-| Top slack, extracted at maximum RC | no negative slack | setup +0.033 ns (flow), +0.037 ns (sign-off, func slow); hold +0.026 ns at fast (flow), +0.044 ns (sign-off, shift and capture fast) | R21 |
-| Top and tile registers clocked together | within 300 ps | flat timing: largest skew across the levels 0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q), 0.238 ns at fast; R19 on R19's databases: 0.360 ns | R21, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | own estimate at 10% activity: tile's own 0.39% VDD, 0.56% VSS; top's own 0.83% VDD, 0.68% VSS; 1.22% VDD and 1.25% VSS at the tile's cells; sign-off's drop check passes at both levels (the tile's power taken from its Liberty only at the top) | own script and sign-off, estimates, R21 |
-| DRC, LVS | clean | tile: 25 LVS shorts and 14 DRC results (M2.b 10, M2.a 4), all at the route markers in column `s`; top LVS: 12 of 13 items pass, the tile inside waits on the tile's own sign-off; top DRC not judged (R21's run had not ended; R16's GDS with R14's tile: no result outside the tiles in the wells, front-end and back-end decks) | R21, R16, open |
-| Antennas | clean | tile: 58 nets; top: none | R21, open |
-| Netlist against RTL | equal | passes at both levels | R21 |
-| Tile size | about 18,000 cells (estimate) | 38,669 cells without buffers (49,048 with), 48,487 at global route | R21 |
-| Top's own size | about 11,000 cells (estimate) | 16,389 cells at global route | R21 |
-| Utilization, tile | 58% start | 57.2% placed, 63.4% at global route | R21 |
-| Utilization, top | 52% start | 48.2% placed, 50.5% at global route | R21 |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R22 sign-off run of the tile |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.312 ns (TNS -3.789, 22 endpoints), hold met; R21 -0.444 ns | R22, open |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.216 ns (TNS -5.430, 55 endpoints), hold met, on R22's tile; R21 -0.259 ns | R22, open |
+| Global route overflow | none | 0 at both levels in every route taken on | R22 |
+| Tile detailed route | no marker | 0 markers after the first pass's iteration 7; one antenna round (37 nets), none left; the ECO's route 0 markers | R22 |
+| Top detailed route | no marker | R22: not ended at this landing (332 markers after iteration 9); R21 on R21's tile: 0 markers, 167 and 16 antenna nets repaired in two rounds, none left | R22 open, R21 |
+| Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R22 |
+| Top slack, extracted at maximum RC | no negative slack | R21 on R21's tile: setup +0.033 ns (flow), +0.037 ns (sign-off, func slow); hold +0.026 ns at fast (flow), +0.044 ns (sign-off); not measured on R22 | R21 |
+| Top and tile registers clocked together | within 300 ps | flat timing on R21's databases: largest skew across the levels 0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q), 0.238 ns at fast; not measured on R22 | R21, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | sign-off's drop on R22's tile: 0.058% VSS, 0.042% VDD over its pins; own estimate on R21 at 10% activity: tile's own 0.39% VDD, 0.56% VSS, top's own 0.83% VDD, 0.68% VSS, 1.22% VDD and 1.25% VSS at the tile's cells | sign-off R22, own script R21 (estimates) |
+| DRC, LVS | clean | tile: DRC (862 rules, density not checked) and LVS clean; top (R21): LVS 12 of 13 items, the tile inside then unsigned; top DRC not judged | R22 tile, R21 top, open |
+| Antennas | clean | tile: none (R22); top: none (R21) | R22, R21 |
+| Netlist against RTL | equal | passes at both levels | R22 tile, R21 top |
+| Tile size | about 18,000 cells (estimate) | 38,669 cells without buffers (49,048 with), 48,143 at global route, 48,206 at the end | R22 |
+| Top's own size | about 11,000 cells (estimate) | 16,040 cells at global route | R22 |
+| Utilization, tile | 58% start | 46.9% placed, 51.6% at global route | R22 |
+| Utilization, top | 52% start | 48.0% placed, 50.3% at global route, counted outside the tile row | R22 |
 | Channels between tiles | at most 30 um | 29.76 um | R16 |
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
@@ -172,10 +178,13 @@ tile's flow figure (-0.690 ns) and sign-off's (-0.687 ns) agree within
 
 ## Die outline
 
+The outline below is the one that R22's utilizations give; it joins the
+limits once the top is signed off on it.
+
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
-| `vsp_tile` | 820.32 | 1,391.04 | 57.2% placed, 63.4% at global route (R21); 57.1% and 63.2% in R18 |
-| `vsp_top` | 3,370.56 | 2,114.62 | 48.2% placed, 50.5% at global route (R21), counted outside the tile row |
+| `vsp_tile` | 820.32 | 1,693.44 | 46.9% placed, 51.6% at global route (R22); R21's 1,391.04 um outline: 57.2% and 63.4% |
+| `vsp_top` | 3,370.56 | 2,417.02 | 48.0% placed, 50.3% at global route (R22), counted outside the tile row |
 
 ## Status
 
@@ -185,66 +194,54 @@ Closed:
 - RTL of every unit at full size, frozen (commit 9ead1df).
 - Reference model and self-checking testbench, all runs passing, with
   100% line and branch coverage at both levels.
-- Both levels through the whole flow to GDS and hand-off views: synthesis,
-  scan, power grid, placement with a buffer on every port, clock trees
-  (the top's accounts for the tiles' insertion delay), global routes
-  without overflow, detailed routes, antenna rounds where the route is
-  clean, ECO on extraction scaled to sign-off's RC corners, fill, GDS,
-  and the views (the tile's abstract and a Liberty view for each corner,
-  each written in a run of its own; the top's GDS, abstract, Liberty,
-  netlist, SPEF and SDC).
-- The top's detailed route: no marker and no antenna miss (R16, R19's
-  ECO, and R21 from a clean checkout).
-- The top's timing at sign-off: setup and hold met in every mode and
-  corner (R21).
-- Sign-off checks passed in R21: at the tile lock, design, bench,
-  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-  placement, grid, power, drop (ir), corners, parasitics, electrical,
-  sdc, constrained and exceptions; at the top lock, size, structure,
-  equiv, placement, antenna, crossings, grid, design, parasitics,
-  corners, power, routing, bench, constrained, exceptions, sdc, macros,
-  gatesim, coverage and drop (ir), and its slack check found nothing
-  under its pending row (since removed); the top's rtl, mutants and
-  record checks had not run at this landing (R19: passed).
+- The tile, signed off: R22's `signoff run` reads SIGNOFF PASS (27
+  checks passed, among them slack in every mode and corner, routing,
+  antenna, DRC, LVS, clocks, electrical, drop, equiv, rtl, gatesim,
+  mutants and coverage). DRC ran the kit's main and extra rules; the
+  density rules, an option of the command for a layout with metal fill,
+  were not checked, since the flow inserts no metal fill.
+- Both levels through the whole flow to GDS and hand-off views at least
+  once: synthesis, scan, power grid, placement with a buffer on every
+  port, clock trees (the top's accounts for the tiles' insertion delay),
+  global routes without overflow, detailed routes, antenna rounds, ECO
+  on extraction scaled to sign-off's RC corners, fill, GDS, and the
+  views (the tile's abstract and a Liberty view for each corner, each
+  written in a run of its own; the top's GDS, abstract, Liberty,
+  netlist, SPEF and SDC). The top last did so in R21, on R21's tile.
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
   checks (`make own-checks`, `make own-cases`, `make xprop`,
-  `make xprop-cases`). On R21's databases the drop, scan shift
-  (every chain of both levels), floorplan and slice checks pass; flat
-  timing fails (skew and the tile's setup).
+  `make xprop-cases`). The floorplan check passes on R22's settings at
+  both levels and still rejects its bad inputs; on R21's databases the
+  drop, scan shift, floorplan and slice checks passed.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The tile's detailed route ends with 91 markers after its second pass
-  (iteration 40), 76 of them in column `s` between x 350 and 450 um and
-  y 500 and 700 um, where the cells that the band's blockage turned away
-  packed to 68 to 80% (R21); hence its routing, DRC (14 results), LVS (25
-  shorts) and antenna (58 nets) misses, and the top's LVS and levels
-  items, which wait on the tile. The ECO passes a routed database with
-  markers on unrepaired.
-- Tile setup at the slow corner: -0.336 ns (27 endpoints); tile clock
-  slew at the typical corner: 160.59 ps against 150 on 5 pins (R21).
-- Top: slew 0.846 ns against 0.595 at one SRAM data pin (driven by the
-  buffer that carries its net across the SRAM row), and clock slew
-  169.67 ps against 150 at one register on a level-4 clock net (R21).
-- Flat timing: register skew across the levels 0.453 ns at slow
-  (u_drain.drain_req[0] to u_tile0's drain_req_q); setup -0.347 ns at
-  slow, the tile's own paths (R21).
-- DRC: the top's DRC on R21's GDS (with the kit's extra rules) had not
-  ended at this landing; on R16's GDS the top's maximal deck ran for
-  more than four hours without finishing.
-- `make signoff` from a clean checkout (R21) built both levels to GDS
-  and views and ran `signoff run` on each, but had not ended at this
-  landing: the top's DRC (and the checks after it) and the target's own
-  scripts were still to run. `make own-checks` was run on the same
-  databases beside it; `make own-cases` and the four-state simulation
-  were not run on them.
+- The top on R22's outline and tile: its flow had reached the detailed
+  route at this landing (global route -0.216 ns, TNS -5.430, 55
+  endpoints, no overflow; 332 markers after iteration 9, each late
+  iteration taking about ten minutes), so it has no R22 ECO, GDS, views
+  or sign-off. The own scripts that read both levels (flat timing, drop
+  at the tile's cells, scan shift, four-state simulation) were not run
+  on R22.
+- The top's misses of R21, kept in `signoff/pending` until the top is
+  signed off again: slew 0.846 ns against 0.595 at one SRAM data pin,
+  which the ECO now buffers beside the pin when its driver is over
+  150 um away; clock slew 169.67 ps against 150 at one register, which
+  the ECO now buffers from 0.21 ns at slow; the top's DRC, not judged,
+  which now leaves out the kit's extra rules; the top's LVS and levels
+  items, which waited on the tile.
+- Flat timing on R21's databases: register skew across the levels
+  0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q).
+- `make signoff` from a clean checkout was last run in R21; R22 was built
+  with the stage targets in a working build folder.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
-  check allows.
+  check allows. The tile is also taller than the plan's 650 um, and the
+  die taller than its 1,330 um (floorplan document, section 2.1).
 
-CI (`bash .ci/run`) passed on a clean clone of commit 01f6eb7 (444 seconds) with an empty HOME; later commits change only text.
+CI (`bash .ci/run`) passed on a clean clone of commit 69c7f5b (469 seconds) with an empty HOME.
 
 ## Use
 
