@@ -686,7 +686,11 @@ built for the top's registers and clock gates, with the tile's settings of
 section 2.6. The tiles then get a tree of their own from the port, a root
 buffer in the spine and an ``sg13g2_buf_16`` beside each tile's pin. Each
 SRAM's clock pin gets an ``sg13g2_buf_8`` of its own beside it, on the
-nearest leaf net of the registers' tree that has fewer than eight loads.
+nearest net one level above the registers' leaves that has fewer than
+eight loads, so that the buffer stands level with the leaf buffers. On a
+leaf net it was one buffer later than the registers, and in run R22 a
+drain buffer clocked so missed setup on its read path by 0.509 ns at the
+global route (-0.216 ns at the worst SRAM one level up).
 Tied to the leaf nets directly, the pins lay 75 to 740 um from their
 drivers; once the estimate's Metal5 capacitance was fitted to the
 extraction (section 2.7), one of them read a slew of 2.08 ns at the slow
