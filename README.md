@@ -241,7 +241,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   check allows. The tile is also taller than the plan's 650 um, and the
   die taller than its 1,330 um (floorplan document, section 2.1).
 
-CI (`bash .ci/run`) passed on a clean clone of commit 69c7f5b (469 seconds) with an empty HOME.
+CI (`bash .ci/run`) passed on a clean clone of commit 7f39ff2 (464 seconds) with an empty HOME; later commits change only text.
 
 ## Use
 
