@@ -184,7 +184,20 @@ were not run.
 ==============
 
 The floorplan check passes on R22's settings at both levels and rejects
-both of its bad inputs (``make check``). The own scripts that read both
+both of its bad inputs (``make check``). On the tile's final database,
+run alone (the commands of ``make own-floorplan`` and ``make
+own-ir-drop`` for the tile):
+
+::
+
+   vsp_tile: floorplan rules hold
+   flip-flops checked: 4538, outside their region: 0, in no region: 0
+   VDD  own drop   9.87 mV   0.82 %   (limit 1.0 %, 10% input activity)
+   VSS  own drop   8.39 mV   0.70 %
+
+The tile's own drop rose from R21's 0.39% and 0.56%, since its straps
+are 302 um longer; it is an estimate at 10% activity, against
+sign-off's 0.058% on the tile's own figure of power. The own scripts that read both
 levels' final databases (flat timing, the drop at the tile's cells, scan
 shift, the four-state simulation) were not run on R22, since the top
 had no final database.

@@ -161,7 +161,7 @@ last result is given at the end of the Status section.
 | Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R22 |
 | Top slack, extracted at maximum RC | no negative slack | R21 on R21's tile: setup +0.033 ns (flow), +0.037 ns (sign-off, func slow); hold +0.026 ns at fast (flow), +0.044 ns (sign-off); not measured on R22 | R21 |
 | Top and tile registers clocked together | within 300 ps | flat timing on R21's databases: largest skew across the levels 0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q), 0.238 ns at fast; not measured on R22 | R21, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | sign-off's drop on R22's tile: 0.058% VSS, 0.042% VDD over its pins; own estimate on R21 at 10% activity: tile's own 0.39% VDD, 0.56% VSS, top's own 0.83% VDD, 0.68% VSS, 1.22% VDD and 1.25% VSS at the tile's cells | sign-off R22, own script R21 (estimates) |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | R22's tile: sign-off's drop 0.058% VSS, 0.042% VDD over its pins; own estimate at 10% activity 0.82% VDD, 0.70% VSS (R21's shorter tile: 0.39% and 0.56%); top on R21: own 0.83% VDD, 0.68% VSS, 1.22% VDD and 1.25% VSS at the tile's cells | sign-off R22, own script R22 tile and R21 top (estimates) |
 | DRC, LVS | clean | tile: DRC (862 rules, density not checked) and LVS clean; top (R21): LVS 12 of 13 items, the tile inside then unsigned; top DRC not judged | R22 tile, R21 top, open |
 | Antennas | clean | tile: none (R22); top: none (R21) | R22, R21 |
 | Netlist against RTL | equal | passes at both levels | R22 tile, R21 top |
@@ -213,8 +213,10 @@ Closed:
   a four-state reset simulation in Icarus, and the floorplan and slice
   checks (`make own-checks`, `make own-cases`, `make xprop`,
   `make xprop-cases`). The floorplan check passes on R22's settings at
-  both levels and still rejects its bad inputs; on R21's databases the
-  drop, scan shift, floorplan and slice checks passed.
+  both levels and still rejects its bad inputs; on R22's final tile the
+  floorplan, slice and drop checks pass (the drop script run on the tile
+  alone); on R21's databases the drop, scan shift, floorplan and slice
+  checks passed.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
 - The top on R22's outline and tile: its flow had reached the detailed
