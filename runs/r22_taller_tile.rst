@@ -169,16 +169,31 @@ Its detailed route (ten threads, from 06:07) read:
    R22         20214  7087  6849  1442  693  563  513  492  404  332  225
    R21         20493  7008  6800  647   259  250  211  210  149  118  99
 
-with each iteration from the eighth taking eight to ten minutes. After
+   iteration   11     12    13    14    15
+   R22         147    64    43    41    41
+   R21         21     6     6     0
+
+with each iteration from the eighth taking eight to fifteen minutes. After
 the tenth, 178 of its 225 markers lay in the spine at x 1,750 to
 1,800 um and y 1,750 to 1,850 um (158 shorts and 67 spacing markers in
 all, 142 on Metal2), under the east edge of row 1's centre gap beside
 the constant store's west macro, on the drain's reply data and the load
 buses, where runs R9 and R11 had stalled on Metal2 as well; 46 lay at
 the east edge by the ``vout_`` pins (x 3,350 um, y 2,050 to 2,100 um).
-The route had not ended at this landing; its ECO (with the SRAM pin
-buffers and the lower clock-slew threshold), GDS, views and sign-off
-were not run.
+The route held 41 markers for two iterations of about 15 minutes each
+and was stopped after iteration 15 (07:46), since it would not reach its
+last iteration (30) in this session; nothing of it was kept. Its ECO
+(with the SRAM pin buffers and the lower clock-slew threshold), GDS,
+views and sign-off were not run.
+
+The spine's square repeats the stall of runs R9 and R11 below the same
+gap edge. The global route's region adjustment there (Metal2 at 40% of
+its capacity, x 1,560 to 1,810 um) moved with the rows; what else
+differs from R21 there, where the route ended at iteration 14, was not
+traced: the repair buffers of the new global route and the SRAM clock
+nets one level up, the longest of which crosses the spine, are the
+first things to look at. The top's first pass also has no second pass
+of its own, as the tile has.
 
 6. Own scripts
 ==============

@@ -163,9 +163,9 @@ R22   ``vsp_top``, 69c7f5b, SRAM     global     -0.509    -40.326   0.050      0
       clocks on leaves               route
 R22   ``vsp_top``, 482dc46           global     -0.216    -5.430    0.051      0                  --      --
                                      route
-R22   ``vsp_top``, 482dc46           detailed   --        --        --         --                 332     --
+R22   ``vsp_top``, 482dc46           detailed   --        --        --         --                 41      --
                                      route,
-                                     not ended
+                                     stopped
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records

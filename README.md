@@ -23,9 +23,9 @@ markers lay. The tile then routed without a marker in its first pass
 `signoff run` reads SIGNOFF PASS: setup +0.262 ns and hold +0.015 ns,
 DRC, LVS, antennas, clock slew, drop, mutants and coverage all passing.
 The top's rows moved north with the tile, so the top is being built
-again on the signed-off tile's views; at this landing its detailed route
-had not ended (332 markers after iteration 9, slower than R21's), and the
-top has no R22 sign-off. The top's figures below are R21's on R21's tile
+again on the signed-off tile's views; its detailed route stalled at 41
+markers after iteration 15 (R21's ended clean after iteration 14) and was
+stopped, so the top has no R22 sign-off. The top's figures below are R21's on R21's tile
 unless marked R22, and `signoff/pending` keeps R21's top misses.
 
 Run R22 took the tile from R21's synthesis (its inputs unchanged) with
@@ -157,7 +157,7 @@ last result is given at the end of the Status section.
 | Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.216 ns (TNS -5.430, 55 endpoints), hold met, on R22's tile; R21 -0.259 ns | R22, open |
 | Global route overflow | none | 0 at both levels in every route taken on | R22 |
 | Tile detailed route | no marker | 0 markers after the first pass's iteration 7; one antenna round (37 nets), none left; the ECO's route 0 markers | R22 |
-| Top detailed route | no marker | R22: not ended at this landing (332 markers after iteration 9); R21 on R21's tile: 0 markers, 167 and 16 antenna nets repaired in two rounds, none left | R22 open, R21 |
+| Top detailed route | no marker | R22: 41 markers after iteration 15, stopped (225 after iteration 10, 178 of them in the spine under row 1's centre gap); R21 on R21's tile: 0 markers, 167 and 16 antenna nets repaired in two rounds, none left | R22 open, R21 |
 | Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R22 |
 | Top slack, extracted at maximum RC | no negative slack | R21 on R21's tile: setup +0.033 ns (flow), +0.037 ns (sign-off, func slow); hold +0.026 ns at fast (flow), +0.044 ns (sign-off); not measured on R22 | R21 |
 | Top and tile registers clocked together | within 300 ps | flat timing on R21's databases: largest skew across the levels 0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q), 0.238 ns at fast; not measured on R22 | R21, open |
@@ -219,11 +219,11 @@ Closed:
   checks passed.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The top on R22's outline and tile: its flow had reached the detailed
-  route at this landing (global route -0.216 ns, TNS -5.430, 55
-  endpoints, no overflow; 332 markers after iteration 9, each late
-  iteration taking about ten minutes), so it has no R22 ECO, GDS, views
-  or sign-off. The own scripts that read both levels (flat timing, drop
+- The top on R22's outline and tile: its global route read -0.216 ns
+  (TNS -5.430, 55 endpoints, no overflow), and its detailed route stalled
+  at 41 markers after iteration 15, most of them at iteration 10 in the
+  spine under the east edge of row 1's centre gap, and was stopped; so
+  the top has no R22 ECO, GDS, views or sign-off. The own scripts that read both levels (flat timing, drop
   at the tile's cells, scan shift, four-state simulation) were not run
   on R22.
 - The top's misses of R21, kept in `signoff/pending` until the top is
