@@ -192,7 +192,10 @@ its capacity, x 1,560 to 1,810 um) moved with the rows; what else
 differs from R21 there, where the route ended at iteration 14, was not
 traced: the repair buffers of the new global route and the SRAM clock
 nets one level up, the longest of which crosses the spine, are the
-first things to look at. The top's first pass also has no second pass
+first things to look at. In the box from x 1,700 to 1,800 um over the
+spine's height, R22's global-route database held 561 cells with 1,639
+signal pins, against 478 cells and 1,289 pins in R21's (28% cell
+density in both; an own OpenROAD query, not committed). The top's first pass also has no second pass
 of its own, as the tile has.
 
 6. Own scripts
