@@ -195,7 +195,27 @@ nets one level up, the longest of which crosses the spine, are the
 first things to look at. In the box from x 1,700 to 1,800 um over the
 spine's height, R22's global-route database held 561 cells with 1,639
 signal pins, against 478 cells and 1,289 pins in R21's (28% cell
-density in both; an own OpenROAD query, not committed). The top's first pass also has no second pass
+density in both; an own OpenROAD query, not committed).
+
+A trial after the landing took the same placement through the clock
+tree again with the SRAM clock buffers on leaf nets, as before commit
+482dc46 (a clone with that one script reverted, ten threads, not
+committed). Its global route repeated the first start's -0.509 ns
+exactly, and its detailed route read:
+
+::
+
+   iteration   0      1     2     3     4    5    6    7    8    9    10
+   leaves      20548  6899  6843  1123  530  355  290  290  225  184  76
+   one level   20214  7087  6849  1442  693  563  513  492  404  332  225
+   up (R22)
+
+Its 76 markers after iteration 10 lay in the same spine square (all 76
+between x 1,700 and 1,800 um, y 1,750 and 1,850 um). The SRAM clock nets
+one level up thus add to the stall but do not cause it alone; the trial
+was stopped at 08:45. The next top run needs both: its SRAMs clocked
+with the registers and no long clock net across the spine, and relief
+for the square under row 1's centre gap. The top's first pass also has no second pass
 of its own, as the tile has.
 
 6. Own scripts
