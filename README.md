@@ -223,7 +223,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   (TNS -5.430, 55 endpoints, no overflow), and its detailed route stalled
   at 41 markers after iteration 15, most of them at iteration 10 in the
   spine under the east edge of row 1's centre gap, and was stopped; so
-  the top has no R22 ECO, GDS, views or sign-off. The own scripts that read both levels (flat timing, drop
+  the top has no R22 ECO, GDS, views or sign-off. A trial with the SRAM
+  clocks back on leaf nets stalled in the same square, with 76 markers
+  after iteration 10 against 225 (record `runs/r22_taller_tile.rst`). The own scripts that read both levels (flat timing, drop
   at the tile's cells, scan shift, four-state simulation) were not run
   on R22.
 - The top's misses of R21, kept in `signoff/pending` until the top is
