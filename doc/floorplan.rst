@@ -438,12 +438,12 @@ keep whole rows.
 Row                y (um)           Height (um)   Contents
 =================  ===============  ============  ============================================
 Tiles              0 to 1,693.44    1,693.44      ``u_tile0`` to ``u_tile3``
-Spine              to 1,874.88      181.44        Hub, constant arbiter and capture, feeder
-Row 1              to 1,993.66      118.78        Constant store, four 256x48 macros
-Channel 2          to 2,086.56      92.90         Vertex input, drain
-Row 2              to 2,205.34      118.78        Input and output buffers, four 256x48 macros
-Channel 3          to 2,298.24      92.90         Fetch capture, register port
-Row 3              to 2,417.02      118.78        Instruction banks, four 256x64 macros
+Spine              to 1,950.48      257.04        Hub, constant arbiter and capture, feeder
+Row 1              to 2,069.26      118.78        Constant store, four 256x48 macros
+Channel 2          to 2,162.16      92.90         Vertex input, drain
+Row 2              to 2,280.94      118.78        Input and output buffers, four 256x48 macros
+Channel 3          to 2,373.84      92.90         Fetch capture, register port
+Row 3              to 2,492.62      118.78        Instruction banks, four 256x64 macros
 =================  ===============  ============  ============================================
 
 The instruction banks take the north row because they fill it but for
@@ -456,8 +456,10 @@ Channel 3 carries the nets along the fetch banks that channel 2 carried
 before (section 3.4), so it is as tall as channel 2, six rows more than the
 first floorplan. Every row above the tiles moved north by 151.20 um when the tile
 outline grew in run R14, and by 302.40 um more in run R22 (section 2.1).
-Their order and gaps are unchanged. The die is 3,370.56 by 2,417.02 um
-(8.15 mm2), and the core is the die up to the last whole row (2,415.42 um).
+In run R23 they moved north by another 75.60 um, one TopMetal2 strap pitch,
+which makes the spine 257.04 um tall (sections 3.4 and 3.10). Their order
+and gaps are unchanged. The die is 3,370.56 by 2,492.62 um (8.40 mm2), and
+the core is the die up to the last whole row (2,491.02 um).
 
 3.2 Macros
 ----------
@@ -471,18 +473,18 @@ Instance                                        x (um)      y (um)      Orient
 ``u_tile1``                                     850.08      0.00        R0
 ``u_tile2``                                     1,700.16    0.00        MY
 ``u_tile3``                                     2,550.24    0.00        MY
-``u_const_store.g_bank[0].u_low``               319.52      1,874.88    R0
-``u_const_store.g_bank[1].u_low``               992.80      1,874.88    R0
-``u_const_store.g_bank[0].u_high``              1,781.28    1,874.88    R0
-``u_const_store.g_bank[1].u_high``              2,454.56    1,874.88    R0
-``u_vertex_in.u_buffer_low``                    159.84      2,086.56    R0
-``u_vertex_in.u_buffer_high``                   916.16      2,086.56    R0
-``u_drain.u_buffer_low``                        1,857.92    2,086.56    R0
-``u_drain.u_buffer_high``                       2,614.24    2,086.56    R0
-``u_fetch_a.u_bank_even``                       0.00        2,298.24    R0
-``u_fetch_a.u_bank_odd``                        786.88      2,298.24    R0
-``u_fetch_b.u_bank_even``                       1,799.20    2,298.24    R0
-``u_fetch_b.u_bank_odd``                        2,586.08    2,298.24    R0
+``u_const_store.g_bank[0].u_low``               319.52      1,950.48    R0
+``u_const_store.g_bank[1].u_low``               992.80      1,950.48    R0
+``u_const_store.g_bank[0].u_high``              1,781.28    1,950.48    R0
+``u_const_store.g_bank[1].u_high``              2,454.56    1,950.48    R0
+``u_vertex_in.u_buffer_low``                    159.84      2,162.16    R0
+``u_vertex_in.u_buffer_high``                   916.16      2,162.16    R0
+``u_drain.u_buffer_low``                        1,857.92    2,162.16    R0
+``u_drain.u_buffer_high``                       2,614.24    2,162.16    R0
+``u_fetch_a.u_bank_even``                       0.00        2,373.84    R0
+``u_fetch_a.u_bank_odd``                        786.88      2,373.84    R0
+``u_fetch_b.u_bank_even``                       1,799.20    2,373.84    R0
+``u_fetch_b.u_bank_odd``                        2,586.08    2,373.84    R0
 ==============================================  ==========  ==========  ======
 
 Both low halves of the constant store sit west of the centre and both high
@@ -569,8 +571,13 @@ Clock, reset, scan enable and tile 0 scan chains      11
 Total                                                 409
 ====================================================  ======
 
-At 181.44 um the spine has 432 tracks on each layer, and the cut takes 47% of
-them. The margin allows for the via stacks under the TopMetal1 straps.
+At 257.04 um the spine has 612 tracks on each layer, and the cut takes 33% of
+them. The margin allows for the via stacks under the TopMetal1 straps, and
+for the nets that run along the spine between the hub's own cells and the
+tiles' pins: at 181.44 um (432 tracks, 47% for the cut) the global route
+of run R22 gave most of the spine's gcells 16 to 20 nets on Metal3, which
+has 17 tracks a gcell (counted from the route guides, which overstate a
+little), and its detailed route stalled (section 3.10).
 
 Channel 3 carries nets along its length between the two banks of a fetch
 copy: the even and odd data on their way to the far tile (64 each), the
@@ -593,13 +600,13 @@ them. The regions are listed in the table below.
 ==========  ==============================  ================================  =====================================
 Region      x (um)                          y (um)                            Registers
 ==========  ==============================  ================================  =====================================
-Input       0 to 1,150.00                   1,993.66 to 2,086.56 (channel 2)  ``u_vertex_in``
-Preload     1,150.00 to 1,512.64            1,993.66 to 2,086.56 (channel 2)  ``u_vertex_in.read_data``
-Centre      1,512.64 to 1,857.92            1,993.66 to 2,086.56 (channel 2)  ``u_drain`` write stage
-Output      1,857.92 to 3,370.56            1,993.66 to 2,086.56 (channel 2)  ``u_drain`` output queue and stage
-Fetch A     0 to 1,300.00                   2,205.34 to 2,298.24 (channel 3)  ``u_fetch_a``
-Port        1,300.00 to 2,070.56            2,205.34 to 2,298.24 (channel 3)  ``u_reg_front``, ``u_reg_core``
-Fetch B     2,070.56 to 3,370.56            2,205.34 to 2,298.24 (channel 3)  ``u_fetch_b``
+Input       0 to 1,150.00                   2,069.26 to 2,162.16 (channel 2)  ``u_vertex_in``
+Preload     1,150.00 to 1,512.64            2,069.26 to 2,162.16 (channel 2)  ``u_vertex_in.read_data``
+Centre      1,512.64 to 1,857.92            2,069.26 to 2,162.16 (channel 2)  ``u_drain`` write stage
+Output      1,857.92 to 3,370.56            2,069.26 to 2,162.16 (channel 2)  ``u_drain`` output queue and stage
+Fetch A     0 to 1,300.00                   2,280.94 to 2,373.84 (channel 3)  ``u_fetch_a``
+Port        1,300.00 to 2,070.56            2,280.94 to 2,373.84 (channel 3)  ``u_reg_front``, ``u_reg_core``
+Fetch B     2,070.56 to 3,370.56            2,280.94 to 2,373.84 (channel 3)  ``u_fetch_b``
 ==========  ==============================  ================================  =====================================
 
 The preload capture sits next to the centre gaps, where its bus leaves for
@@ -607,7 +614,7 @@ the hub. The drain's output stage (``output_``, ``vout_``, the queue and the
 read side) sits with the output queue at the output buffer and the
 ``vout_`` pins. The centre gaps of all three rows are kept free of cells by
 placement blockages, so that all their tracks serve the buses of section 3.3,
-but for the top 59 um of row 3's gap (y 2,357.40 to 2,417.02 um, about 15
+but for the top 59 um of row 3's gap (y 2,433.00 to 2,492.62 um, about 15
 rows), which holds the buffers of the north edge's pins. With the whole gap
 blocked (up to run R15) the legalizer put those buffers below the row in the
 gap's south-west corner, 77 of them in one 50 um square, and the detailed
@@ -625,8 +632,8 @@ over the centre gap of row 3, with the clock at the centre of the edge.
 ================================================  ======  ===========  ====================
 Ports                                             Edge    Layers       Range (um)
 ================================================  ======  ===========  ====================
-``vin_*``                                         West    M3, M5       y 1,998 to 2,081
-``vout_*``                                        East    M3, M5       y 1,998 to 2,081
+``vin_*``                                         West    M3, M5       y 2,073.60 to 2,156.60
+``vout_*``                                        East    M3, M5       y 2,073.60 to 2,156.60
 ``reg_*``, ``pclk``, ``prst_n``                   North   M2, M4       x 1,576 to 1,675
 ``clk``                                           North   M4           x 1,685.28
 ``rst_n``, ``scan_*``, ``test_mode``              North   M2, M4       x 1,695 to 1,795
@@ -732,14 +739,28 @@ gcell at the spine's east edge (x 1,786 um, y 1,498 um). R16's global route
 then had no overflow, and its detailed route ended without a marker after
 iteration 13.
 
-Below row 1's centre gap (x 1,560 to 1,810 um, y 1,693.44 to 1,874.88 um)
-Metal2 keeps only 40% of its capacity in the global route, so that the
+Below row 1's centre gap (x 1,560 to 1,810 um, y 1,700.00 to 1,943.00 um,
+the gcells that lie wholly in the spine) Metal2 keeps only 40% of its
+capacity in the global route, so that the
 buses come down on Metal4 and leave Metal2 to the pins of the hub's cells.
 The detailed routes of runs R9 and R11 stalled on Metal2 shorts among the
 cells there, under the gap's east and west edges. A placement blockage over
 the same spine area was tried first (run R13a): it split the hub's logic to
 both sides of the gap, and the global route's setup slack fell from -0.106
 to -2.198 ns, so it was dropped.
+
+Up to run R22 that area reached into the gcell rows over the tiles' top
+edge and under row 1's macros, whose blocked Metal2 edges have no
+capacity. The router's reduction wrapped those edges round to 65,535 tracks
+(GRT-0114 in the log, and 815,786 Metal2 resources after the adjustments
+against 441,572 before them). Snapped to whole spine gcells (7.2 um), the
+same global route of R22's clock-tree database reads 291,945, and its
+Metal2 demand is within 0.2% of what it was, so the wrapped edges had
+carried few nets. R22's detailed route stalled at 41 markers below the
+east edge of row 1's centre gap, where the gap's buses come down beside the
+constant store's west pins and tile 2's hub pins come up; with the spine
+181.44 um tall, Metal3 was nearly full across the whole spine there
+(section 3.4), and the spine was made 75.60 um taller for run R23.
 
 ==========  ==========  =======================  ===========================
 Layer       Direction   Placement adjustment     Routing adjustment

@@ -21,8 +21,14 @@ set synth_abc_load    6.0
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set die_area          {0 0 3370.56 2417.02}
-set core_area         {0 0 3370.56 2415.42}
+# The spine, between the tiles' top edge and row 1, is 257.04 um tall. At
+# 181.44 um (run R22) the global route's guides gave the spine's gcells 16
+# to 20 nets on Metal3, which has 17 tracks a gcell, and the detailed route
+# stalled at 41 markers below the east edge of row 1's centre gap. Every row
+# above the tiles moved north by one TopMetal2 strap pitch (75.60 um), so
+# that the rows keep their place in the supply grid.
+set die_area          {0 0 3370.56 2492.62}
+set core_area         {0 0 3370.56 2491.02}
 set signal_layers     Metal2-Metal5
 set layer_adjustment  {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
@@ -45,9 +51,9 @@ set row_halo          {2.0 4.0}
 # 50 um square held all but three of the detailed route's last markers
 # (run R15b).
 set place_blockages {
-  1589.28 1874.88 1781.28 1993.66
-  1512.64 2086.56 1857.92 2205.34
-  1571.36 2298.24 1799.20 2357.40
+  1589.28 1950.48 1781.28 2069.26
+  1512.64 2162.16 1857.92 2280.94
+  1571.36 2373.84 1799.20 2433.00
 }
 
 # Instance pattern, lower-left corner in um, orientation. Tiles 2 and 3 are
@@ -58,48 +64,48 @@ set macros {
   {^u_tile1$}                             850.08 0.00 R0
   {^u_tile2$}                            1700.16 0.00 MY
   {^u_tile3$}                            2550.24 0.00 MY
-  {^u_const_store\.g_bank\[0\]\.u_low\.}   319.52 1874.88 R0
-  {^u_const_store\.g_bank\[1\]\.u_low\.}   992.80 1874.88 R0
-  {^u_const_store\.g_bank\[0\]\.u_high\.} 1781.28 1874.88 R0
-  {^u_const_store\.g_bank\[1\]\.u_high\.} 2454.56 1874.88 R0
-  {^u_vertex_in\.u_buffer_low\.}           159.84 2086.56 R0
-  {^u_vertex_in\.u_buffer_high\.}          916.16 2086.56 R0
-  {^u_drain\.u_buffer_low\.}              1857.92 2086.56 R0
-  {^u_drain\.u_buffer_high\.}             2614.24 2086.56 R0
-  {^u_fetch_a\.u_bank_even\.}                0.00 2298.24 R0
-  {^u_fetch_a\.u_bank_odd\.}               786.88 2298.24 R0
-  {^u_fetch_b\.u_bank_even\.}             1799.20 2298.24 R0
-  {^u_fetch_b\.u_bank_odd\.}              2586.08 2298.24 R0
+  {^u_const_store\.g_bank\[0\]\.u_low\.}   319.52 1950.48 R0
+  {^u_const_store\.g_bank\[1\]\.u_low\.}   992.80 1950.48 R0
+  {^u_const_store\.g_bank\[0\]\.u_high\.} 1781.28 1950.48 R0
+  {^u_const_store\.g_bank\[1\]\.u_high\.} 2454.56 1950.48 R0
+  {^u_vertex_in\.u_buffer_low\.}           159.84 2162.16 R0
+  {^u_vertex_in\.u_buffer_high\.}          916.16 2162.16 R0
+  {^u_drain\.u_buffer_low\.}              1857.92 2162.16 R0
+  {^u_drain\.u_buffer_high\.}             2614.24 2162.16 R0
+  {^u_fetch_a\.u_bank_even\.}                0.00 2373.84 R0
+  {^u_fetch_a\.u_bank_odd\.}               786.88 2373.84 R0
+  {^u_fetch_b\.u_bank_even\.}             1799.20 2373.84 R0
+  {^u_fetch_b\.u_bank_odd\.}              2586.08 2373.84 R0
 }
 
 # Nets through the gaps of the macro rows (name, bottom of the row, x0, x1,
 # nets) and across the busiest cut of the spine (y0, y1, nets), as counted in
 # the floorplan document.
 set route_gaps {
-  row1_west    1874.88    0.00  319.52 148
-  row1_gap1    1874.88  916.00  992.80 148
-  row1_centre  1874.88 1589.28 1781.28 384
-  row1_gap3    1874.88 2377.76 2454.56 148
-  row1_east    1874.88 3051.04 3370.56 148
-  row2_west    2086.56    0.00  159.84 148
-  row2_gap1    2086.56  756.32  916.16 148
-  row2_centre  2086.56 1512.64 1857.92 170
-  row2_gap3    2086.56 2454.40 2614.24 148
-  row2_east    2086.56 3210.72 3370.56 148
-  row3_centre  2298.24 1571.36 1799.20 100
+  row1_west    1950.48    0.00  319.52 148
+  row1_gap1    1950.48  916.00  992.80 148
+  row1_centre  1950.48 1589.28 1781.28 384
+  row1_gap3    1950.48 2377.76 2454.56 148
+  row1_east    1950.48 3051.04 3370.56 148
+  row2_west    2162.16    0.00  159.84 148
+  row2_gap1    2162.16  756.32  916.16 148
+  row2_centre  2162.16 1512.64 1857.92 170
+  row2_gap3    2162.16 2454.40 2614.24 148
+  row2_east    2162.16 3210.72 3370.56 148
+  row3_centre  2373.84 1571.36 1799.20 100
 }
-set route_spine {1693.44 1874.88 409}
+set route_spine {1693.44 1950.48 409}
 
 # Pin groups: edge, range along it in um, ports. The north edge's pins lie
 # over the centre gap of the instruction row, with the clock at its centre.
 set pin_layers_vertical    {Metal2 Metal4}
 set pin_layers_horizontal  {Metal3 Metal5}
 set pin_fixed {
-  clk Metal4 1685.28 2417.02
+  clk Metal4 1685.28 2492.62
 }
 set pin_groups {
-  input    left  1998 2081 {vin_*}
-  output   right 1998 2081 {vout_*}
+  input    left  2073.60 2156.60 {vin_*}
+  output   right 2073.60 2156.60 {vout_*}
   register top   1576 1675 {reg_* pclk prst_n}
   test     top   1695 1795 {rst_n scan_* test_mode}
 }
@@ -150,8 +156,8 @@ set congestion_map    1
 # (bottom, top, gaps as x0 x1 in um). Row 2 is given only the part of its
 # centre gap that lies over row 1's, so that a buffer there serves both rows.
 set cross_rows {
-  row2 {2086.56 2205.34 {0.00 159.84 756.32 916.16 1589.28 1781.28 2454.40 2614.24 3210.72 3370.56}}
-  row1 {1874.88 1993.66 {0.00 319.52 916.00 992.80 1589.28 1781.28 2377.76 2454.56 3051.04 3370.56}}
+  row2 {2162.16 2280.94 {0.00 159.84 756.32 916.16 1589.28 1781.28 2454.40 2614.24 3210.72 3370.56}}
+  row1 {1950.48 2069.26 {0.00 319.52 916.00 992.80 1589.28 1781.28 2377.76 2454.56 3051.04 3370.56}}
 }
 set cross_buffer      sg13g2_buf_4
 
@@ -199,9 +205,14 @@ set route_layer_adjustment {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 # the detailed route stalled there on Metal2 shorts among the hub's cells,
 # under both edges of the gap. Metal2 keeps less of its capacity there, so
 # that the buses come down on Metal4 and leave Metal2 to the cells' pins.
+# The area keeps to the gcells (7.2 um) that lie wholly in the spine: in run
+# R22 it reached into the gcell rows over the tiles and under the macros,
+# whose blocked edges have no capacity, and the router's reduction wrapped
+# their capacity round to 65,535 tracks (GRT-0114; 815,786 Metal2
+# resources against 441,572 before the adjustments).
 # Each entry: layer, adjustment, x0 y0 x1 y1 in um.
 set route_region_adjustment {
-  Metal2 0.6 1560.00 1693.44 1810.00 1874.88
+  Metal2 0.6 1560.00 1700.00 1810.00 1943.00
 }
 set route_overflow_limit  0
 
@@ -259,13 +270,13 @@ set view_sdc_corner       slow
 set slice_columns     {}
 set slice_fill        0.6
 set slice_regions {
-  input        0.00 1993.66 1150.00 2086.56
-  preload   1150.00 1993.66 1512.64 2086.56
-  centre    1512.64 1993.66 1857.92 2086.56
-  output    1857.92 1993.66 3370.56 2086.56
-  fetch_a      0.00 2205.34 1300.00 2298.24
-  port      1300.00 2205.34 2070.56 2298.24
-  fetch_b   2070.56 2205.34 3370.56 2298.24
+  input        0.00 2069.26 1150.00 2162.16
+  preload   1150.00 2069.26 1512.64 2162.16
+  centre    1512.64 2069.26 1857.92 2162.16
+  output    1857.92 2069.26 3370.56 2162.16
+  fetch_a      0.00 2280.94 1300.00 2373.84
+  port      1300.00 2280.94 2070.56 2373.84
+  fetch_b   2070.56 2280.94 3370.56 2373.84
 }
 set slice_rules {
   {^u_fetch_a\.}                                                        fetch_a
