@@ -65,7 +65,8 @@ fi
 # Ideal clocks
 # Every buffer adds a step in zero-delay simulation, so flip-flops behind a
 # clock tree would take their edge later than the data launched at its root.
-# The nets of the tree's buffers (clkbuf_* and delaybuf_*) are joined to their
+# The nets of the tree's buffers (clkbuf_* and delaybuf_*, and the ECO's delay
+# buffers skewbuf_* and earlybuf_*) are joined to their
 # inputs instead, which gives every flip-flop the edge in the same step.
 join_clock_tree() {
   python3 - "$1" "$2" <<'PYTHON'
@@ -75,7 +76,7 @@ import sys
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
-instance = re.compile(r"^[ \t]*sg13g2_buf_\d+[ \t]+(\\?(?:clkbuf|delaybuf)_\S*)\s*\((.*?)\);[ \t]*\n",
+instance = re.compile(r"^[ \t]*sg13g2_buf_\d+[ \t]+(\\?(?:clkbuf|delaybuf|skewbuf|earlybuf)_\S*)\s*\((.*?)\);[ \t]*\n",
                       re.M | re.S)
 pin = re.compile(r"\.([AX])\(\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\)")
 joined = {}
@@ -99,14 +100,25 @@ text = instance.sub("", text)
 declaration = re.compile(r"^\s*wire\s+(\\\S+|\w+)\s*;[ \t]*\n", re.M)
 text = declaration.sub(lambda m: "" if m.group(1) in joined else m.group(0), text)
 token = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*")
-text = token.sub(lambda m: root(m.group(0)) if m.group(0) in joined else m.group(0), text)
+
+# An escaped name ends at white space: a plain name that gives way to one
+# (a delay buffer's input net, joined to an escaped tree net, in run R23)
+# is followed by the space that the escaped name needs.
+def rename(match):
+    name = match.group(0)
+    if name not in joined:
+        return name
+    new = root(name)
+    return new + " " if new.startswith("\\") else new
+
+text = token.sub(rename, text)
 open(target, "w").write(text)
 print(f"xprop: {len(joined)} clock-tree buffers joined in {source}")
 PYTHON
 }
 
 for level in top_netlist tile_netlist; do
-  if grep -qE '^[[:space:]]*sg13g2_buf_[0-9]+[[:space:]]+\\?(clkbuf|delaybuf)_' "${!level}"; then
+  if grep -qE '^[[:space:]]*sg13g2_buf_[0-9]+[[:space:]]+\\?(clkbuf|delaybuf|skewbuf|earlybuf)_' "${!level}"; then
     ideal=$out_dir/${level%_netlist}.ideal.v
     join_clock_tree "${!level}" "$ideal" || cannot_run "cannot join the clock tree of ${!level}"
     printf -v "$level" '%s' "$ideal"
