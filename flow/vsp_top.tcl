@@ -341,6 +341,19 @@ set eco_boundary_resize 0
 # since the ECO routes that net again (see boundary.tcl).
 set eco_boundary_max_span 120
 
+# Setup is repaired in the ECO to this margin (ns), by sizing alone. Flat
+# timing of run R23 read -0.103 ns at slow from the hub's select register
+# to a tile's load data (a chain of drive-1 buffers into the tile's input
+# delay cell) where sign-off on the tile's views read the top met.
+set eco_setup_margin 0.15
+
+# The top's own registers clocked earlier than their mean by more than this
+# (ns) at slow are delayed, in the steps of eco_boundary_step, after the
+# tiles are balanced (see boundary.tcl):
+# sign-off holds the registers on port paths within 0.5 ns of their mean,
+# and in run R23 the vertex input's beat registers read 0.577 ns early.
+set eco_early_window 0.35
+
 # Layers of the clock nets that the ECO routes again (see eco.tcl).
 set eco_clock_layers Metal4-Metal5
 

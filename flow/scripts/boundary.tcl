@@ -393,5 +393,96 @@ proc balance_boundary_clocks {corner window step master rounds {resize 1} {max_s
   puts [format "eco: boundary registers %.3f to %.3f ns, blocks %s (%s), %d buffers, %d cells resized" \
     [lindex $ranked 1] [lindex $ranked end] \
     [join [lmap {name at} $blocks {format "%s %.3f" $name $at}] ", "] $corner $added $resized]
+
+  # The top's own early registers follow the blocks' balance (a level that
+  # sets eco_early_window).
+  if {[info exists ::eco_early_window]} {
+    incr added [balance_early_clocks $corner $::eco_early_window $step $master $rounds $max_span]
+  }
   return [expr {$added + $resized}]
+}
+
+# -----------------------------------------------------------------------------
+# Clock skew among the top's own registers
+# -----------------------------------------------------------------------------
+
+# Brings the top's registers that are clocked earlier than the mean of all
+# the top's registers by more than window (ns) at the given corner within
+# it: a buffer at the highest tree node whose registers are all early by
+# more than 0.6 step, ahead of it or after it, whichever net is the shorter
+# and spans at most max_span um, one a round. Sign-off holds the registers
+# on port paths within 0.5 ns of their mean (with macros). In run R23 the
+# 128 registers behind the vertex input's beat clock gate were clocked at
+# 3.408 ns at slow against a mean of 3.985 ns, the rest between 3.7 and
+# 4.26 ns. Returns the number of buffers added. balance_boundary_clocks
+# calls it last.
+proc balance_early_clocks {corner window step master rounds {max_span 1e9}} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [clock_tree_nodes $root] nodes sinks
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+      set name [get_full_name $pin]
+      if {[info exists ::clock_sink_iterms($name)] && $name in $sinks} {
+        dict set arrivals $name [sta::time_sta_ui [dict get $corners $corner]]
+      }
+    }
+    if {![dict size $arrivals]} {
+      error "no register arrivals on the tree from the clock port"
+    }
+    set times [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set edge [expr {$mean - $window}]
+    set covered {}
+    set taken {}
+    foreach node $nodes {
+      lassign $node name iterm node_sinks
+      set needs {}
+      foreach sink $node_sinks {
+        if {[dict exists $arrivals $sink]} {
+          lappend needs [expr {$edge - [dict get $arrivals $sink]}]
+        }
+      }
+      if {![llength $needs] || [tcl::mathfunc::min {*}$needs] < 0.6 * $step} {
+        continue
+      }
+      # Nodes come before the nodes below them.
+      if {[dict exists $covered [lindex $node_sinks 0]]} {
+        continue
+      }
+      set output [clock_output [$iterm getInst]]
+      set in_span [net_span [$iterm getNet]]
+      set out_span [expr {$output eq "" ? 1e9 : [net_span [$output getNet]]}]
+      if {min($in_span, $out_span) > $max_span} {
+        continue
+      }
+      lappend taken [list $name $iterm $node_sinks [expr {$out_span < $in_span ? $output : ""}] \
+        [tcl::mathfunc::min {*}$needs]]
+      foreach sink $node_sinks {
+        dict set covered $sink 1
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    if {![llength $taken]} {
+      break
+    }
+    foreach node $taken {
+      lassign $node name iterm node_sinks output need
+      if {$output ne ""} {
+        delay_clock_output $output $master earlybuf_[incr added]
+      } else {
+        delay_clock_input $iterm $master earlybuf_[incr added]
+      }
+      puts [format "eco: %s (%d registers) %.3f ns before the mean %.3f ns less %.3f, delayed by %s" \
+        $name [llength $node_sinks] $need $mean $window earlybuf_$added]
+    }
+    estimate_parasitics -placement
+    read_extracted
+  }
+  # The last round's arrivals, unless the rounds ran out.
+  puts [format "eco: top registers from %.3f ns, mean %.3f ns, at %s (window %.3f ns), %d buffers" \
+    $earliest $mean $corner $window $added]
+  return $added
 }
