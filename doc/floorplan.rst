@@ -715,6 +715,17 @@ clock pin lies more than 450 um from the driver of its tree net: one
 register hung 810 um from its branch buffer and read 322 ps of clock slew at
 typical, against 150 ps.
 
+The ECO then balances the tiles against the top's boundary registers
+(buffers ahead of each tile's clock pin, and at the highest tree node of
+early boundary registers), and last delays any of the top's registers
+clocked more than 0.35 ns before the mean of the top's registers at the
+slow corner, with buffers at the highest tree node that holds only early
+ones. Sign-off holds the registers on port paths within 0.5 ns of their
+mean; in run R23 the vertex input's 128 beat registers, behind their own
+clock gate, were clocked 0.577 ns early, and three buffers ahead of that
+gate brought the earliest to 0.350 ns before the mean (sign-off: port
+skew 0.299 ns).
+
 3.10 Routing
 ------------
 

@@ -372,10 +372,15 @@ ignores the models' specify blocks without ``-gspecify``.
 Every buffer adds one step to a zero-delay simulation, so a flip-flop behind
 a clock tree takes its edge after the data that flip-flops nearer the root
 have already launched. For that reason ``scripts/xprop.sh`` joins the output
-net of each clock-tree buffer (instances ``clkbuf_*`` and ``delaybuf_*``) to
-its input before compiling, and prints how many it joined. The clock gates
+net of each clock-tree buffer (instances ``clkbuf_*`` and ``delaybuf_*``,
+and the top ECO's delay buffers ``skewbuf_*`` and ``earlybuf_*``) to its
+input before compiling, and prints how many it joined. The clock gates
 are kept. Without the join, the tile netlist after global routing lost the
-vertex of section 7.2 (no output beat, and STATUS.RUNNING stayed set).
+vertex of section 7.2 (no output beat, and STATUS.RUNNING stayed set); with
+the ECO's delay buffers left out of it, run R23's netlists gave 1,605
+errors, unknown tile control pins from 21,806 ns on. Where the joined name
+is escaped and the name it replaces is not, a space follows it, since an
+escaped name ends at white space.
 
 7.2 Stimulus
 ------------

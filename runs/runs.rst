@@ -166,6 +166,16 @@ R22   ``vsp_top``, 482dc46           global     -0.216    -5.430    0.051      0
 R22   ``vsp_top``, 482dc46           detailed   --        --        --         --                 41      --
                                      route,
                                      stopped
+R23   ``vsp_top``, 21a56aa, spine    clock      -0.277    -2.346    0.041      --                 --      --
+      257.04 um                      tree
+R23   ``vsp_top``, 21a56aa           global     -0.400    -2.559    0.050      0                  --      --
+                                     route
+R23   ``vsp_top``, 21a56aa           detailed   --        --        --         --                 0       --
+                                     route
+R23   ``vsp_top``, 21a56aa           ECO and    0.043     0.000     0.034      --                 0       288,593
+                                     final
+R23   ``vsp_top``, 218db89, ECO      ECO and    0.057     0.000     0.032      --                 0       287,642
+      delays early registers         final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -198,4 +208,5 @@ R19  ``r19_second_pass_boundary.rst``
 R20  ``r20_clean_checkout_band.rst``
 R21  ``r21_make_signoff.rst``
 R22  ``r22_taller_tile.rst``
+R23  ``r23_taller_spine.rst``
 ===  ============================================

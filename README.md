@@ -10,41 +10,39 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top GDS, run R16's route with run R19's ECO and the tile of run R19](runs/images/vsp_top_final.png)
+![Top GDS, run R23](runs/images/vsp_top_final.png)
 
 ![Tile GDS, run R22](runs/images/vsp_tile_final.png)
 
-The tile is **signed off**; the top is **not**. Run R22 made the tile 80
-rows taller (820.32 by 1,693.44 um), since Metal3, its only horizontal
-routing layer, was at 85 to 98% of its tracks where R21's last route
-markers lay. The tile then routed without a marker in its first pass
-(iteration 7, 20 minutes on ten threads, against 91 markers after 3 hours
-25 minutes in R21), and with an ECO that may buffer as well as size,
-`signoff run` reads SIGNOFF PASS: setup +0.262 ns and hold +0.015 ns,
-DRC, LVS, antennas, clock slew, drop, mutants and coverage all passing.
-The top's rows moved north with the tile, so the top is being built
-again on the signed-off tile's views; its detailed route stalled at 41
-markers after iteration 15 (R21's ended clean after iteration 14) and was
-stopped, so the top has no R22 sign-off. The top's figures below are R21's on R21's tile
-unless marked R22, and `signoff/pending` keeps R21's top misses.
+Both levels are **signed off**: `signoff run` reads SIGNOFF PASS for the
+tile (run R22) and for the top (run R23). Run R22 made the tile 80 rows
+taller (820.32 by 1,693.44 um): setup +0.262 ns and hold +0.015 ns, DRC,
+LVS, antennas, clock slew, drop, mutants and coverage all passing. The
+top's detailed route on that tile stalled in the spine, the channel
+between the tiles and the SRAM rows, where Metal3 was nearly full. Run
+R23 made the spine 75.60 um taller (257.04 um; die 3,370.56 by
+2,492.62 um): the top's detailed route then ended without a marker after
+iteration 5 of its first pass and three antenna rounds. Its ECO now also
+delays the top's registers clocked well before their mean (the vertex
+input's beat registers, 0.577 ns early against sign-off's 0.5), and the
+top's sign-off reads setup +0.054 ns, hold +0.021 ns, port skew
+0.299 ns, DRC and LVS clean. Flat timing across the levels (an own
+script, not part of sign-off) still reads -0.100 ns of setup on one hub
+to tile path and 0.408 ns of register skew across the tile boundary
+against the 0.300 ns that the requirements allow; both are open.
 
-Run R22 took the tile from R21's synthesis (its inputs unchanged) with
-`make tile THREADS=10 ROUTE_THREADS=10`, and rebuilt it from its global
-route once the ECO's settings changed; the global and detailed routes
-repeated their figures exactly. The top then started on the tile's final
-views with `make top-gds top-views THREADS=10 ROUTE_THREADS=10`. Its
-first start read -0.509 ns at the global route on an SRAM read path,
-because the SRAM's clock buffer hung on a leaf net 316 um away, one
-buffer after the registers; SRAM clock buffers now hang one level above
-the leaves, and the restarted top read -0.216 ns there (record
-`runs/r22_taller_tile.rst`).
+Run R23 took the top from R22's synthesis (its inputs unchanged) on the
+signed-off tile's views with `make top-gds top-views THREADS=10
+ROUTE_THREADS=10` in a working build folder at commit 21a56aa, 39
+minutes from floorplan to views; the ECO, finishing and views were then
+made again at commit 218db89 (record `runs/r23_taller_spine.rst`).
 
-Runs R15 to R22 changed the flow and the RTL for the causes that R14
+Runs R15 to R23 changed the flow and the RTL for the causes that R14
 showed (records `runs/r15_fitted_estimate.rst`,
 `runs/r16_tile_density_top_gap.rst`, `runs/r17_table_bits.rst`,
 `runs/r18_rtl_check_eco.rst`, `runs/r19_second_pass_boundary.rst`,
-`runs/r20_clean_checkout_band.rst`, `runs/r21_make_signoff.rst` and
-`runs/r22_taller_tile.rst`):
+`runs/r20_clean_checkout_band.rst`, `runs/r21_make_signoff.rst`,
+`runs/r22_taller_tile.rst` and `runs/r23_taller_spine.rst`):
 
 - The wire estimate before extraction takes Metal3's and Metal5's
   capacitance fitted to the kit's extraction and scales each layer by the
@@ -114,6 +112,15 @@ showed (records `runs/r15_fitted_estimate.rst`,
   its own in the ECO; the ECO gives a register its own clock buffer from
   0.21 ns of clock slew at slow; the top's DRC leaves out the kit's extra
   rules, as a release run does above 10,000 cells.
+- Top floorplan (R23): the spine 75.60 um taller, every row above it
+  moved north by one TopMetal2 strap pitch; the spine's Metal2 region
+  adjustment kept to whole spine gcells, since the router wrapped the
+  blocked edges that it reached round to 65,535 tracks (GRT-0114).
+- Top ECO (R23): registers clocked more than 0.35 ns before the mean of
+  the top's registers at slow get delay buffers at the highest tree node
+  that holds only early ones, and setup is repaired to a 0.15 ns margin.
+- Four-state simulation (R23): the ECO's clock delay buffers are joined
+  with the tree, as the tree's own buffers are.
 
 ## RTL freeze
 
@@ -138,11 +145,12 @@ table is `runs/runs.rst`. The tile's figures come from run R22, at
 commit 69c7f5b (`make tile THREADS=10 ROUTE_THREADS=10` in a working
 build folder, from R21's synthesis, whose inputs were unchanged) and
 from `signoff run --record` of its final database (four jobs). The
-top's figures marked R22 come from its flow at commit 482dc46 on that
-tile's views, up to the global route; the others come from run R21
-(`make signoff` in a clean clone of commit 0095701, with the fix of
-commit 1a616d2), on R21's shorter tile and the top's outline before it
-moved north, and are not figures of the present settings.
+top's figures come from run R23: its flow at commit 21a56aa (`make
+top-gds top-views THREADS=10 ROUTE_THREADS=10` in a working build
+folder, from R22's synthesis on the tile's final views) up to the
+detailed route, its ECO, finishing and views at commit 218db89, and
+`signoff run --record` (six jobs) and `make own-checks` on that final
+database; figures marked R22 are the top's before its spine grew.
 CI (`bash .ci/run`) is run on a clean clone before each landing; its
 last result is given at the end of the Status section.
 
@@ -150,25 +158,25 @@ last result is given at the end of the Status section.
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | R22 sign-off run of the tile, R21 of the top |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R19 sign-off run of the top |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R22 sign-off run of the tile, R23 of the top |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R23 sign-off run of the top |
 | Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R22 sign-off run of the tile |
 | Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.312 ns (TNS -3.789, 22 endpoints), hold met; R21 -0.444 ns | R22, open |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.216 ns (TNS -5.430, 55 endpoints), hold met, on R22's tile; R21 -0.259 ns | R22, open |
-| Global route overflow | none | 0 at both levels in every route taken on | R22 |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.400 ns (TNS -2.559, 17 endpoints, all but one on `scan_en`, whose budget follows the tree; worst functional path -0.004 ns), hold met; R22 -0.216 ns | R23, open |
+| Global route overflow | none | 0 at both levels in every route taken on | R22 tile, R23 top |
 | Tile detailed route | no marker | 0 markers after the first pass's iteration 7; one antenna round (37 nets), none left; the ECO's route 0 markers | R22 |
-| Top detailed route | no marker | R22: 41 markers after iteration 15, stopped (225 after iteration 10, 178 of them in the spine under row 1's centre gap); R21 on R21's tile: 0 markers, 167 and 16 antenna nets repaired in two rounds, none left | R22 open, R21 |
+| Top detailed route | no marker | 0 markers after iteration 5 of the first pass; three antenna rounds (176, 13 and 1 nets), none left; the ECO's route 0 markers (R22, spine 181.44 um: 41 markers after iteration 15, stopped) | R23 |
 | Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R22 |
-| Top slack, extracted at maximum RC | no negative slack | R21 on R21's tile: setup +0.033 ns (flow), +0.037 ns (sign-off, func slow); hold +0.026 ns at fast (flow), +0.044 ns (sign-off); not measured on R22 | R21 |
-| Top and tile registers clocked together | within 300 ps | flat timing on R21's databases: largest skew across the levels 0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q), 0.238 ns at fast; not measured on R22 | R21, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | R22's tile: sign-off's drop 0.058% VSS, 0.042% VDD over its pins; own estimate at 10% activity 0.82% VDD, 0.70% VSS (R21's shorter tile: 0.39% and 0.56%); top on R21: own 0.83% VDD, 0.68% VSS, 1.22% VDD and 1.25% VSS at the tile's cells | sign-off R22, own script R22 tile and R21 top (estimates) |
-| DRC, LVS | clean | tile: DRC (862 rules, density not checked) and LVS clean; top (R21): LVS 12 of 13 items, the tile inside then unsigned; top DRC not judged | R22 tile, R21 top, open |
-| Antennas | clean | tile: none (R22); top: none (R21) | R22, R21 |
-| Netlist against RTL | equal | passes at both levels | R22 tile, R21 top |
+| Top slack, extracted at maximum RC | no negative slack | setup +0.057 ns (flow), +0.054 ns (sign-off, func slow); hold +0.032 ns at fast (flow), +0.021 ns (sign-off) | R23 |
+| Top and tile registers clocked together | within 300 ps | flat timing of R23's top with R22's tile: largest skew across the levels 0.408 ns at slow (u_tile3's u_sequencer.idle to u_feeder.idle_seen[3]), 0.206 ns at fast; sign-off's port skew of the top's registers 0.299 ns against its 0.5 | R23, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | sign-off: tile 0.058% VSS, 0.042% VDD (R22), top 0.172% (R23), over their pins; own estimate at 10% activity: tile 0.82% VDD, 0.70% VSS, top 0.83% VDD, 0.79% VSS, and 1.65% VDD, 1.34% VSS at the tile's cells | sign-off R22 tile and R23 top, own script R23 (estimates) |
+| DRC, LVS | clean | clean at both levels: the tile with the kit's main and extra rules (862 rules), the top without the extra rules (over 10,000 cells), density not checked at either | R22 tile, R23 top |
+| Antennas | clean | none at both levels (the tile's inputs not checked at the top, for want of antenna values in its abstract; diodes stand beside them) | R22 tile, R23 top |
+| Netlist against RTL | equal | passes at both levels | R22 tile, R23 top |
 | Tile size | about 18,000 cells (estimate) | 38,669 cells without buffers (49,048 with), 48,143 at global route, 48,206 at the end | R22 |
-| Top's own size | about 11,000 cells (estimate) | 16,040 cells at global route | R22 |
+| Top's own size | about 11,000 cells (estimate) | 15,942 cells at global route | R23 |
 | Utilization, tile | 58% start | 46.9% placed, 51.6% at global route | R22 |
-| Utilization, top | 52% start | 48.0% placed, 50.3% at global route, counted outside the tile row | R22 |
+| Utilization, top | 52% start | 43.6% placed, 45.5% at global route, counted outside the tile row | R23 |
 | Channels between tiles | at most 30 um | 29.76 um | R16 |
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
@@ -178,13 +186,14 @@ tile's flow figure (-0.690 ns) and sign-off's (-0.687 ns) agree within
 
 ## Die outline
 
-The outline below is the one that R22's utilizations give; it joins the
-limits once the top is signed off on it.
+The outline below is the one that R22's (tile) and R23's (top)
+utilizations give. Both levels are signed off on it, so it can join the
+limits; the locked limits themselves are not changed here.
 
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
 | `vsp_tile` | 820.32 | 1,693.44 | 46.9% placed, 51.6% at global route (R22); R21's 1,391.04 um outline: 57.2% and 63.4% |
-| `vsp_top` | 3,370.56 | 2,417.02 | 48.0% placed, 50.3% at global route (R22), counted outside the tile row |
+| `vsp_top` | 3,370.56 | 2,492.62 | 43.6% placed, 45.5% at global route (R23), counted outside the tile row; R22's 2,417.02 um outline: 48.0% and 50.3% |
 
 ## Status
 
@@ -200,52 +209,49 @@ Closed:
   mutants and coverage). DRC ran the kit's main and extra rules; the
   density rules, an option of the command for a layout with metal fill,
   were not checked, since the flow inserts no metal fill.
-- Both levels through the whole flow to GDS and hand-off views at least
-  once: synthesis, scan, power grid, placement with a buffer on every
-  port, clock trees (the top's accounts for the tiles' insertion delay),
-  global routes without overflow, detailed routes, antenna rounds, ECO
-  on extraction scaled to sign-off's RC corners, fill, GDS, and the
+- The top, signed off on that tile: R23's `signoff run` reads SIGNOFF
+  PASS (30 checks passed, among them slack in every mode and corner,
+  clocks with port skew 0.299 ns, DRC, LVS, levels, drop, electrical,
+  antenna, mutants and coverage). DRC left out the kit's extra rules, as
+  the command does above 10,000 cells unless asked, and density was not
+  checked; the tile and the SRAMs are black boxes in it, the tile signed
+  off by its own run on the same GDS.
+- Both levels through the whole flow to GDS and hand-off views: synthesis,
+  scan, power grid, placement with a buffer on every port, clock trees
+  (the top's accounts for the tiles' insertion delay), global routes
+  without overflow, detailed routes without a marker, antenna rounds,
+  ECO on extraction scaled to sign-off's RC corners, fill, GDS, and the
   views (the tile's abstract and a Liberty view for each corner, each
   written in a run of its own; the top's GDS, abstract, Liberty,
-  netlist, SPEF and SDC). The top last did so in R21, on R21's tile.
+  netlist, SPEF and SDC), R22's tile and R23's top.
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every chain,
   a four-state reset simulation in Icarus, and the floorplan and slice
   checks (`make own-checks`, `make own-cases`, `make xprop`,
-  `make xprop-cases`). The floorplan check passes on R22's settings at
-  both levels and still rejects its bad inputs; on R22's final tile the
-  floorplan, slice and drop checks pass (the drop script run on the tile
-  alone); on R21's databases the drop, scan shift, floorplan and slice
-  checks passed.
+  `make xprop-cases`). On R23's top with R22's tile the drop (own
+  estimate, 1.65% at the tile's cells against 3.0%), scan shift (all 22
+  chains), four-state simulation, floorplan and slice checks pass, every
+  bad input is rejected, and flat timing fails (open, below).
 
-Open (each sign-off miss stands in `signoff/pending` with its figure):
-- The top on R22's outline and tile: its global route read -0.216 ns
-  (TNS -5.430, 55 endpoints, no overflow), and its detailed route stalled
-  at 41 markers after iteration 15, most of them at iteration 10 in the
-  spine under the east edge of row 1's centre gap, and was stopped; so
-  the top has no R22 ECO, GDS, views or sign-off. A trial with the SRAM
-  clocks back on leaf nets stalled in the same square, with 76 markers
-  after iteration 10 against 225 (record `runs/r22_taller_tile.rst`). The own scripts that read both levels (flat timing, drop
-  at the tile's cells, scan shift, four-state simulation) were not run
-  on R22.
-- The top's misses of R21, kept in `signoff/pending` until the top is
-  signed off again: slew 0.846 ns against 0.595 at one SRAM data pin,
-  which the ECO now buffers beside the pin when its driver is over
-  150 um away; clock slew 169.67 ps against 150 at one register, which
-  the ECO now buffers from 0.21 ns at slow; the top's DRC, not judged,
-  which now leaves out the kit's extra rules; the top's LVS and levels
-  items, which waited on the tile.
-- Flat timing on R21's databases: register skew across the levels
-  0.453 ns at slow (u_drain.drain_req[0] to u_tile0's drain_req_q).
-- `make signoff` from a clean checkout was last run in R21; R22 was built
-  with the stage targets in a working build folder.
+Open (each miss stands in `signoff/pending` with its figure):
+- Flat timing across the levels (own script) on R23's top and R22's
+  tile: register skew across the tile boundary 0.408 ns at slow against
+  0.300 (u_tile3's u_sequencer.idle to u_feeder.idle_seen[3]; 0.206 ns at
+  fast), and setup -0.100 ns at slow on one path from the hub's
+  select_preload[3] through seven drive-1 buffers into u_tile3's
+  load_data_q[10], which sign-off on the tile's views reads met. The ECO
+  balances each tile as one arrival, its view's mean insertion delay,
+  while the tile's own registers spread round it.
+- `make signoff` from a clean checkout was last run in R21; R22 and R23
+  were built with the stage targets in a working build folder, and R23's
+  ECO, finishing and views in a second one, copied back.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows. The tile is also taller than the plan's 650 um, and the
   die taller than its 1,330 um (floorplan document, section 2.1).
 
-CI (`bash .ci/run`) passed on a clean clone of commit 7f39ff2 (464 seconds) with an empty HOME; later commits change only text.
+CI (`bash .ci/run`) passed on a clean clone of commit 218db89 with an empty HOME, in under eight minutes; later commits change only text.
 
 ## Use
 
