@@ -99,18 +99,19 @@ in the column under the gap's east edge 8 to 10 (12 to 13).
 4. Sign-off of the top
 ======================
 
-``signoff run --record`` of the top (four jobs, from 11:45, about 15 minutes) on R23's
-final database (first ECO):
+``signoff run --record`` of the top (four jobs, from 11:45, about 15 minutes) on
+R23's final database (first ECO):
 
 ::
 
    PASS  slack        setup +0.038 ns, hold +0.023 ns (every mode and corner,
                       on the tile's views)
-   PASS  drc          every rule run (the kit's extra rules left out above
-                      10,000 cells, density not checked; the tile and the
-                      SRAMs are black boxes, the tile signed off on its own)
-   PASS  lvs, electrical, levels: every item; FAIL only because the pending
-                      rows of R21's misses no longer match a miss
+   FAIL  drc, lvs, electrical, levels: every item but one, the pending
+                      row of R21's miss, which no longer matched a miss
+                      (drc 3 of 4: the kit's rules without its extra rules
+                      above 10,000 cells, density not checked, the tile and
+                      the SRAMs black boxes; lvs 12 of 13; electrical 28
+                      of 29; levels 1 of 2)
    OPEN  clocks       port_skew/func/slow: 0.57687 ns (at most 0.5),
                       u_vertex_in.beat_data[122]_reg/CLK at 3.408 ns, mean
                       3.985 ns; 128 of 1,965 port registers over
@@ -124,7 +125,8 @@ final database (first ECO):
 The 128 registers over are all the vertex input's beat registers, behind
 the clock gate ``u_vertex_in.u_beat_gate``; the other 1,837 lie between
 3.7 and 4.26 ns. The four stale rows were removed from
-``signoff/pending`` and the clock row now gives the port skew.
+``signoff/pending``, and the clock row gave the port skew until the
+second ECO (section 6).
 
 5. Own scripts
 ==============
