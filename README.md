@@ -251,7 +251,7 @@ Open (each miss stands in `signoff/pending` with its figure):
   check allows. The tile is also taller than the plan's 650 um, and the
   die taller than its 1,330 um (floorplan document, section 2.1).
 
-CI (`bash .ci/run`) passed on a clean clone of commit 218db89 with an empty HOME, in under eight minutes; later commits change only text.
+CI (`bash .ci/run`) passed on a clean clone of commit 4297012 with an empty HOME, in under eight minutes; later commits change only text.
 
 ## Use
 
