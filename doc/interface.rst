@@ -73,18 +73,25 @@ Address        Name            Type  Contents
 0x001          ENTRY           RW    Bits 8:0, entry address of the draw's program
 0x002          IN_MAP          RW    Bits 3:0 IN_BASE, bits 8:4 IN_COUNT (1 to 16)
 0x003          OUT_MAP         RW    Bits 3:0 OUT_BASE, bits 8:4 OUT_COUNT (1 to 16)
-0x004          DRAW            RW    Bits 15:0, vertex count. A write opens a draw
+0x004          DRAW            RW    Bits 15:0, vertex count. A write of a nonzero count opens
+                                     a draw. A refused or dropped write leaves DRAW unchanged.
+                                     A write of zero is stored
 0x005          ERROR_CLEAR     W     Ones clear the matching sticky bits of STATUS (bits 7:1)
-0x006          VERTICES_OUT    R     Bits 15:0, vertices output in the current or last draw
+0x006          VERTICES_OUT    R     Bits 15:0, vertices output in the current or last draw.
+                                     Cleared when a draw opens. A vertex counts once its last
+                                     output beat is accepted
 0x400-0x7FF    IMEM            W     Instruction addr[9:1]. addr[0] = 0: bits 31:0, held.
                                      addr[0] = 1: bits 63:32, and the word is written
 0x800-0xFFF    CONST           W     Constant addr[10:2], FP32 component addr[1:0] (0 x to 3 w).
                                      x, y and z are held, and the write of w stores the vec4
 =============  ==============  ====  ===========================================================
 
-The reset values are 0, except STATUS.NUM_REGS. The held halves and
-components are not reset. An instruction write goes to both instruction
-copies. Constant components are rounded to FP24 as attributes are.
+The reset values are 0, except STATUS.NUM_REGS. Each held half and
+component has one holding register, which serves every address and is not
+reset. The high half (w) writes the word (vec4) at its own address with the
+low half (x, y and z) last written. An instruction write goes to both
+instruction copies. Constant components are rounded to FP24 as attributes
+are.
 
 3. Tile ports
 =============
@@ -167,13 +174,17 @@ Both slots of a word write one component     The scalar result is kept
 of one register
 Store write through the register port        Dropped, STATUS.ERR_WRITE is set
 while a draw runs
-ENTRY, IN_MAP, OUT_MAP or DRAW write while    Dropped, STATUS.ERR_WRITE is set
-a draw runs
-DRAW write whose settings do not fit         No draw starts, STATUS.ERR_SETTINGS is set
-``NUM_REGS``
+ENTRY, IN_MAP, OUT_MAP or DRAW write while   Dropped, STATUS.ERR_WRITE is set, for a DRAW
+a draw runs                                  write of zero too
+DRAW write of a nonzero count whose          No draw starts, STATUS.ERR_SETTINGS is set
+settings do not fit ``NUM_REGS``
+DRAW write of zero while no draw runs        No draw starts and no error is set, whatever
+                                             the settings
 Register access during a core reset          A STATUS read is answered, with CORE_RESET set.
                                              Any other access waits and takes effect once
                                              after the reset ends, then is acknowledged
+Write acknowledged less than two ``pclk``    May take effect once more after the reset
+cycles before a core reset starts            (specification, section 6.3)
 Register access during a peripheral reset    ``reg_ack`` stays low. An access in flight
                                              completes in the core or is dropped whole, and
                                              is not acknowledged

@@ -22,8 +22,8 @@ and streams vertices in on the west edge. Results leave on the east edge in
 input order.
 
 The sizing parameter ``NUM_REGS`` sets the number of vec4 registers in each
-tile. Its range is 8 to 16. The value used for the hardened tile is set in
-``vsp_pkg`` and given in the README.
+tile. Its range is 8 to 16. The hardened tile is built with ``NUM_REGS`` = 8,
+as set in ``vsp_pkg``.
 
 2. Instruction set
 ==================
@@ -260,7 +260,8 @@ magnitude, negative. Otherwise y is interpolated in G and
 Z = (e - 63) x 2^16 + y is a signed fixed-point value with 16 fraction bits.
 Z = 0 gives zero. Otherwise the sign is that of Z, and \|Z\| is rounded to 17
 significant bits, to nearest, ties to even, with the exponent
-63 + m - 16, where m is the position of the leading bit of \|Z\|.
+63 + m - 16, where m is the position of the leading bit of \|Z\|. A carry
+out of the rounding raises the exponent by one.
 
 4. Tile
 =======
@@ -409,6 +410,9 @@ Attribute a of vertex n of a draw is beat a of that vertex, and is stored in
 slot n mod 16. Vertices are dispatched in order. Vertex n is dispatched when
 all its attributes are in the input buffer, its output slot (n mod 16) is
 free, and a tile is idle and drained. The lowest-numbered such tile takes it.
+An input slot is free once the feeder has read its vertex's last attribute,
+and an output slot once the drain has read its vertex's last beat from the
+buffer.
 
 Dispatch preloads the input registers (attribute a into register
 IN_BASE + a) through the hub, then starts the thread at ENTRY with
@@ -426,10 +430,12 @@ A draw opens when the host writes a vertex count other than zero to DRAW,
 and runs until the last output beat of its last vertex has been accepted on
 ``vout_``. STATUS.RUNNING shows it. While a draw runs, writes to the stores
 and to the draw settings (ENTRY, IN_MAP, OUT_MAP, DRAW) are dropped and set
-STATUS.ERR_WRITE. A DRAW write whose settings do not fit ``NUM_REGS``
-(IN_BASE + IN_COUNT or OUT_BASE + OUT_COUNT above ``NUM_REGS``, or an
-IN_COUNT or OUT_COUNT of zero) is refused, sets STATUS.ERR_SETTINGS and
-starts no draw. A DRAW write of zero starts no draw and sets no error.
+STATUS.ERR_WRITE. A DRAW write of a nonzero count whose settings do not fit
+``NUM_REGS`` (IN_BASE + IN_COUNT or OUT_BASE + OUT_COUNT above ``NUM_REGS``,
+or an IN_COUNT or OUT_COUNT of zero) is refused, sets STATUS.ERR_SETTINGS
+and starts no draw. A DRAW write of zero starts no draw and sets no error,
+whatever the settings. While a draw runs it is dropped with ERR_WRITE, as
+every settings write is.
 
 ``vin_ready`` is low while no draw runs, while every vertex of the draw has
 been received, while the input buffer has no free slot for the next
@@ -471,10 +477,11 @@ a two-flop synchronizer (``vsp_sync``) in their own domain. ``test_mode``
 bypasses both synchronizers.
 
 A core reset alone stops and empties every tile, the feeder and the drain,
-closes the draw and returns the control registers to their reset values. The
-SRAM contents are kept. While the core is in reset ``vin_ready`` and
-``vout_valid`` are low, and the register port does not acknowledge an access
-that needs the core.
+closes the draw and returns the control registers to their reset values,
+except for a write repeated as section 6.3 describes. The SRAM contents are
+kept. The tile registers (section 4.5) are not reset. While the core is in
+reset ``vin_ready`` and ``vout_valid`` are low, and the register port does
+not acknowledge an access that needs the core.
 
 A peripheral reset alone resets the front end of the register port only, and
 the core keeps running. An access in flight then either completes in the
@@ -496,9 +503,11 @@ answered by the front end with the reset values, CORE_RESET set and
 ``NUM_REGS``. Every other read, including STATUS after a peripheral reset, is
 answered by the core. If a core reset starts within two ``pclk`` cycles after
 ``reg_ack`` rises, a write may be performed again after the reset without a
-second acknowledge. This is harmless, because the reset clears every
-register that such a write sets, except a store word, which is written again
-with the same data.
+second acknowledge, and then takes effect after the reset. ENTRY, IN_MAP or
+OUT_MAP then holds the written value instead of its reset value. A store
+word is written again with the same data, or for the first time if the
+write was dropped during a draw. A DRAW write of a nonzero count is refused
+with ERR_SETTINGS, because the reset has cleared the settings.
 
 6.4 Scan and clock gating
 -------------------------

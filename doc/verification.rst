@@ -178,6 +178,59 @@ no output stalls. The run prints it as ``FIGURE cycles_per_vertex``, which
 sign-off records as ``bench_cycles_per_vertex``. The run fails above 24.0.
 The measured value is 20.36 cycles a vertex.
 
+The requirements set the throughput target on the reference
+transform-and-light program, which is the program of the ``workload`` run.
+It takes the position in R0, the normal in R1 and the base colour in R2. It
+gives the clip position in R3, the lit colour in R4 and the projected
+position in R5 (x, y and z divided by w, and 1/w in w). The draw is set up
+with ENTRY 0x000, IN_MAP 0x030 (IN_BASE 0, IN_COUNT 3) and OUT_MAP 0x033
+(OUT_BASE 3, OUT_COUNT 3). The words of the program are listed in the table
+below, where Cn is the constant at address n.
+
+=======  ======================  =========================================================
+Address  Word                    Operation
+=======  ======================  =========================================================
+0        ``0x5030800801393908``  DP3 of R1 and C4 into R6.x (normal, first row)
+1        ``0x5031000801793908``  DP3 of R1 and C5 into R6.y
+2        ``0x5032000801B93908``  DP3 of R1 and C6 into R6.z
+3        ``0x3013801002F93908``  ADD of R2 and C11 into R2.xyz (ambient added to the
+                                 base colour)
+4        ``0x6018800000393908``  DP4 of R0 and C0 into R3.x (clip position)
+5        ``0x6019000000793908``  DP4 of R0 and C1 into R3.y
+6        ``0x601A000000B93908``  DP4 of R0 and C2 into R3.z
+7        ``0x601C000000F93908``  DP4 of R0 and C3 into R3.w
+8        ``0x5038803300393900``  DP3 of R6 and R6 into R7.x (squared length of the normal)
+9        ``0x1424391380393904``  MOV of R2 into R4.w, with RSQ of R7.x into R7.y
+10       ``0x2033803380391540``  MUL of R6 by R7.yyyy into R6.xyz (normal made unit)
+11       ``0x5038AC3181F9390F``  DP3 of R6 and C7 into R7.x (normal against the light),
+                                 with RCP of R3.w into R5.w
+12       ``0x8038803802003908``  MAX of R7.xxxx and C8 into R7.x (negative values to zero)
+13       ``0x202B801A80393FC0``  MUL of R3 by R5.wwww into R5.xyz (projected position)
+14       ``0x4023803902403908``  MAD of R7.xxxx by C9 plus R2 into R4.xyz (diffuse light)
+15       ``0x7323802002B93908``  MIN of R4 and C10 into R4.xyz (colour limited to 1.0),
+                                 and END
+=======  ======================  =========================================================
+
+The constants are listed in the table below. Each component is written as
+the FP32 form of the FP24 value nearest the number given.
+
+=======  =====  =====  =====  =====  ===========================================
+Address  x      y      z      w      Use
+=======  =====  =====  =====  =====  ===========================================
+0        1.2    0.0    0.3    0.1    Clip transform, first row
+1        0.0    1.6    -0.2   0.4    Clip transform, second row
+2        0.1    0.2    -1.01  2.5    Clip transform, third row
+3        0.05   -0.02  -0.3   6.0    Clip transform, fourth row
+4        0.96   0.0    0.28   0.0    Normal transform, first row
+5        0.0    1.0    0.0    0.0    Normal transform, second row
+6        -0.28  0.0    0.96   0.0    Normal transform, third row
+7        0.267  0.534  0.802  0.0    Light direction
+8        0.0    0.0    0.0    0.0    Lower limit of the light term
+9        0.9    0.85   0.7    1.0    Diffuse colour
+10       1.0    1.0    1.0    1.0    Upper limit of the colour
+11       0.05   0.05   0.08   0.0    Ambient colour
+=======  =====  =====  =====  =====  ===========================================
+
 4.2 Dependent-issue bound
 -------------------------
 
@@ -190,13 +243,18 @@ output beat. The cost of a link is the difference between chains of 16 and 4
 links, divided by 12, so the fixed cost of the draw cancels. The limits and
 results are listed in the table below.
 
-================================================  ========  ============
-Measurement                                       Limit     Result
-================================================  ========  ============
-vec4 dependent link (cycles)                      10.0      6.00
-Scalar dependent link (cycles)                    10.0      6.00
-Independent word naming R1, four kinds (cycles)   2.0       1.17 to 1.83
-================================================  ========  ============
++--------------------------------------------------+--------+--------------+
+| Measurement                                      | Limit  | Result       |
++==================================================+========+==============+
+| vec4 dependent link (cycles)                     | 10.0   | 6.00         |
++--------------------------------------------------+--------+--------------+
+| Scalar dependent link (cycles)                   | 10.0   | 6.00         |
++--------------------------------------------------+--------+--------------+
+| Independent word naming R1, four kinds (cycles): | 2.0    | 1.17 to 1.83 |
+| RCP of R0 in the scalar slot with RA = R1, MOV   |        |              |
+| of R0 with RB = R1, ADD of R0 and a constant     |        |              |
+| with RB = R1, and NOP with RA = RB = R1          |        |              |
++--------------------------------------------------+--------+--------------+
 
 4.3 End of the store
 --------------------
@@ -376,8 +434,8 @@ net of each clock-tree buffer (instances ``clkbuf_*`` and ``delaybuf_*``,
 and the top ECO's delay buffers ``skewbuf_*`` and ``earlybuf_*``) to its
 input before compiling, and prints how many it joined. The clock gates
 are kept. Without the join, the tile netlist after global routing lost the
-vertex of section 7.2 (no output beat, and STATUS.RUNNING stayed set); with
-the ECO's delay buffers left out of it, run R23's netlists gave 1,605
+vertex of section 7.2 (no output beat, and STATUS.RUNNING stayed set). With
+the ECO's delay buffers left out of it, run R23's final netlists gave 1,605
 errors, unknown tile control pins from 21,806 ns on. Where the joined name
 is escaped and the name it replaces is not, a space follows it, since an
 escaped name ends at white space.
@@ -469,8 +527,10 @@ Case                                Register without reset          First error 
 The runs made and their results are listed in the table below. The
 netlists are those in ``build/`` at the time of the runs. The placed ones
 and the tile's netlist after global routing (``8_grt``, 1201 clock-tree
-buffers joined) come from flow runs that have no run record yet. Each
-simulation took about 40 s on one core.
+buffers joined) come from flow runs that have no run record yet. The final
+netlists are those of run R23 (top) and run R22 (tile), the signed-off
+levels. Each simulation of a synthesized, placed or global-routed netlist
+took about 40 s on one core.
 
 =============================================================================  =======  =======  ======  ===============
 Command                                                                        Top      Tile     Result  Edges checked
@@ -481,13 +541,14 @@ Command                                                                        T
 ``make xprop XPROP_TOP=build/vsp_top/6_place.v XPROP_TILE_STAGE=8_grt``        6_place  8_grt    Pass    4300, no error
 ``make xprop-cases``                                                           1_synth  1_synth  Pass    3 of 3 rejected
 ``make xprop-cases XPROP_TOP=build/vsp_top/6_place.v XPROP_TILE_STAGE=8_grt``  6_place  8_grt    Pass    3 of 3 rejected
+``make xprop XPROP_STAGE=final``                                               final    final    Pass    4300, no error
+``make xprop-cases XPROP_STAGE=final``                                         final    final    Pass    3 of 3 rejected
 =============================================================================  =======  =======  ======  ===============
 
-The final netlists do not exist yet and have not been simulated. Only one
-vertex runs, and its program is a single MOV, so the arithmetic, constant
-fetch and flow control carry no known operands, and three of the four tiles
-stay idle. A peripheral reset alone, ``test_mode`` and scan shift are not
-simulated with unknown values.
+Only one vertex runs, and its program is a single MOV, so the arithmetic,
+constant fetch and flow control carry no known operands, and three of the
+four tiles stay idle. A peripheral reset alone, ``test_mode`` and scan
+shift are not simulated with unknown values.
 
 8. Known weaknesses
 ===================
@@ -515,10 +576,9 @@ The bench has the following known weaknesses.
   a peripheral reset. Cut store writes are not checked.
 * Scan is not exercised. ``scan_en`` and ``scan_in`` are tied low, and
   ``scan_out`` is not read. ``test_mode`` is used only for the reset bypass.
-* The assertions in ``vsp_drain`` and ``vsp_hub`` are not qualified by reset.
-  With random initial values the synchronized core reset can start low with
-  no edge, and they then fire at the first ``clk`` edge, before the reset has
-  acted. This affects a tile netlist simulated inside the RTL top.
+* The assertions in ``vsp_drain`` and ``vsp_hub`` are checked only while
+  their ``rst_n``, the core reset after its synchronizer, is high, so they
+  check nothing during a core reset.
 * The four-state simulation draws one vertex through one MOV on one tile,
   so arithmetic, constant fetch and flow control never see known operands
   there. A peripheral reset alone, ``test_mode`` and scan shift are not

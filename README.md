@@ -173,6 +173,7 @@ last result is given at the end of the Status section.
 | DRC, LVS | clean | clean at both levels: the tile with the kit's main and extra rules (862 rules), the top without the extra rules (over 10,000 cells), density not checked at either | R22 tile, R23 top |
 | Antennas | clean | none at both levels (the tile's inputs not checked at the top, for want of antenna values in its abstract; diodes stand beside them) | R22 tile, R23 top |
 | Netlist against RTL | equal | passes at both levels | R22 tile, R23 top |
+| Registers per tile (`NUM_REGS`) | 12 planned, 8 to 16 accepted | 8 built | R22 tile, R23 top |
 | Tile size | about 18,000 cells (estimate) | 38,669 cells without buffers (49,048 with), 48,143 at global route, 48,206 at the end | R22 |
 | Top's own size | about 11,000 cells (estimate) | 15,942 cells at global route | R23 |
 | Utilization, tile | 58% start | 46.9% placed, 51.6% at global route | R22 |
