@@ -439,9 +439,10 @@ every settings write is.
 
 ``vin_ready`` is low while no draw runs, while every vertex of the draw has
 been received, while the input buffer has no free slot for the next
-attribute, and while the core is in reset. It is computed as if the beat on
-offer is taken, so it can drop for one cycle at the draw's last beat or when
-the buffer fills, even if that beat is not sent. While a draw runs, the held
+attribute, and while the core is in reset. It is registered. After a cycle
+in which it is high it falls only if a beat is taken in that cycle that
+completes the draw's last vertex or fills the buffer's last free slot, or
+if the core is reset. While a draw runs, the held
 halves of IMEM writes and the held components of CONST writes are dropped
 too, with ERR_WRITE.
 
@@ -479,7 +480,13 @@ bypasses both synchronizers.
 A core reset alone stops and empties every tile, the feeder and the drain,
 closes the draw and returns the control registers to their reset values,
 except for a write repeated as section 6.3 describes. The SRAM contents are
-kept. The tile registers (section 4.5) are not reset. While the core is in
+kept. The registers that drive the store SRAMs' enables, write strobes and
+rows (the instruction copies, the constant arbiter and store, the store
+write strobes of the register port and ``ctl_start``) take a copy of the core
+reset that asserts and releases two ``clk`` edges after the core reset, so
+that these pins change only just after a rising edge and a store write that
+the reset cuts keeps its row. ``test_mode`` bypasses that copy as well. The
+tile registers (section 4.5) are not reset. While the core is in
 reset ``vin_ready`` and ``vout_valid`` are low, and the register port does
 not acknowledge an access that needs the core.
 

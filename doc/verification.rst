@@ -107,18 +107,25 @@ Run                         Coverage
                             bit, writes dropped during a draw, settings that do not fit
                             and settings that fit exactly, the DRAW upper bits, and the
                             sticky bits
-``+test=core_reset``        Core resets in the middle of a draw, during a STATUS read
-                            and during a waiting access, in both phases of an access
-                            (STATUS value checked), ending just before an access, and
-                            while every tile fetches constants. Stores keep their
-                            contents. Both resets with the synchronizers bypassed by
-                            ``test_mode``
+``+test=core_reset``        Core resets cutting IMEM high-half and CONST w writes, twice
+                            in every ``clk`` cycle up to the acknowledge (once 0.45 to
+                            0.75 ns after the edge), then a draw through the cut words
+                            and constants. Core resets in the middle of a draw, during
+                            a STATUS read and during a waiting access, in both phases
+                            of an access (STATUS value checked), ending just before an
+                            access, and while every tile fetches constants. Stores keep
+                            their contents. Both resets with the synchronizers bypassed
+                            by ``test_mode``
 ``+test=periph_reset``      40 peripheral resets during a streaming draw with output
                             stalls, and 30 ENTRY writes with a peripheral reset during
                             each. A cut write must land whole or not at all
 ``+test=backpressure``      Input gaps, output stalls and long output holds, with
                             VERTICES_OUT read during the draw. It must never fall and
-                            never pass the vertices taken
+                            never pass the vertices taken. A sender that offers a beat
+                            only in the cycle after it saw ``vin_ready`` high, on a
+                            one-beat draw and on 40 vertices whose last beats wait for
+                            slots after both buffers filled. ``vin_ready`` must not
+                            fall after a high cycle with no beat taken
 ``+test=drain_overlap``     Output registers that overlap the next vertex's input
                             registers, identical ranges, a program that does no work,
                             and every register in and out
@@ -574,6 +581,14 @@ The bench has the following known weaknesses.
   the directed programs of the ``flow``, ``conflicts`` and ``regport`` runs.
 * Only ENTRY writes are checked for landing whole or not at all when cut by
   a peripheral reset. Cut store writes are not checked.
+* A store write cut by a core reset is judged by the assertions at the
+  store SRAMs' pins (``vsp_fetch_copy`` and ``vsp_const_store``), which fail
+  when an enable, write strobe or row changes between ``clk`` edges. The
+  simulation has no delays, so the row that a macro would take is not
+  simulated.
+* ``vin_ready`` falling after a cycle in which it was high and no beat was
+  taken is checked only for the sender that follows ``vin_ready``, in the
+  ``backpressure`` run.
 * Scan is not exercised. ``scan_en`` and ``scan_in`` are tied low, and
   ``scan_out`` is not read. ``test_mode`` is used only for the reset bypass.
 * The assertions in ``vsp_drain`` and ``vsp_hub`` are checked only while

@@ -21,6 +21,7 @@ module vsp_const_store (
 );
 
   logic [1:0] captured;
+  logic       check_armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,6 +29,10 @@ module vsp_const_store (
     end else begin
       captured <= bank_read & ~{2{write_enable}};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    check_armed <= 1'b1;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -60,6 +65,14 @@ module vsp_const_store (
       .wdata  (write_data[95:48]),
       .rdata  (rdata[95:48])
     );
+
+    // The macros sample their row up to 0.85 ns after the edge but their
+    // enables only 0.37 ns after it, so a pin that changes between edges
+    // can write another row.
+    always @(enable, bank_write, row) begin
+      assert (!check_armed | (clk & !$sampled(clk)))
+        else $error("constant bank %0d pins changed between clk edges", b);
+    end
 
     vsp_clock_gate u_capture_gate (
       .clk       (clk),

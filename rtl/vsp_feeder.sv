@@ -5,6 +5,7 @@
 module vsp_feeder (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            store_rst_n,
 
   // Draw settings
   input  logic            draw_start,
@@ -133,10 +134,18 @@ module vsp_feeder (
     if (!rst_n) begin
       preload_valid <= 1'b0;
       start_valid   <= 1'b0;
-      ctl_start     <= 4'd0;
     end else begin
       preload_valid <= read_enable;
       start_valid   <= preload_valid & preload_last;
+    end
+  end
+
+  // ctl_start also selects the constant banks' rows, through the
+  // arbiter's debts, so it is cleared on a clk edge
+  always_ff @(posedge clk or negedge store_rst_n) begin
+    if (!store_rst_n) begin
+      ctl_start <= 4'd0;
+    end else begin
       for (int tile = 0; tile < 4; tile++) begin
         ctl_start[tile] <= start_valid & (start_tile == 2'(tile));
       end

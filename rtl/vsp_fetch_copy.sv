@@ -122,6 +122,23 @@ module vsp_fetch_copy (
   );
 
   // ---------------------------------------------------------------------------
+  // Bank pin check
+  // ---------------------------------------------------------------------------
+  // The macros sample their row up to 0.85 ns after the edge but their
+  // enables only 0.37 ns after it, so a pin that changes between edges can
+  // write another row.
+  logic check_armed;
+
+  always_ff @(posedge clk) begin
+    check_armed <= 1'b1;
+  end
+
+  always @(bank_enable_even, bank_enable_odd, write_even, write_odd, bank_row) begin
+    assert (!check_armed | (clk & !$sampled(clk)))
+      else $error("instruction bank pins changed between clk edges");
+  end
+
+  // ---------------------------------------------------------------------------
   // Capture at the macro pins
   // ---------------------------------------------------------------------------
   logic       capture_valid;

@@ -5,6 +5,7 @@
 module vsp_reg_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        store_rst_n,
   input  logic        scan_en,
   input  logic        front_rst_n,
 
@@ -232,8 +233,8 @@ module vsp_reg_core (
     .value_out (wdata_fp24)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge store_rst_n) begin
+    if (!store_rst_n) begin
       imem_write  <= 1'b0;
       const_write <= 1'b0;
     end else begin

@@ -56,6 +56,23 @@ module vsp_top (
     .rst_sync_n (front_rst_n)
   );
 
+  // The store macros take their row after their enables, so the registers
+  // that drive those pins get a copy of the core reset that also asserts on
+  // a clk edge. A write cut by the reset then keeps its row.
+  logic store_released;
+  logic store_rst_n;
+
+  vsp_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_store_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (core_rst_n),
+    .sync_out (store_released)
+  );
+
+  assign store_rst_n = test_mode ? rst_n : store_released;
+
   // ---------------------------------------------------------------------------
   // Tile pins
   // ---------------------------------------------------------------------------
@@ -262,6 +279,7 @@ module vsp_top (
   vsp_reg_core u_reg_core (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .store_rst_n  (store_rst_n),
     .scan_en      (scan_en),
     .front_rst_n  (front_rst_n),
     .request      (request),
@@ -294,7 +312,7 @@ module vsp_top (
 
   vsp_fetch_copy u_fetch_a (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (store_rst_n),
     .scan_en       (scan_en),
     .fetch_req     (fetch_req[1:0]),
     .fetch_addr    (fetch_addr[1:0]),
@@ -311,7 +329,7 @@ module vsp_top (
 
   vsp_fetch_copy u_fetch_b (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (store_rst_n),
     .scan_en       (scan_en),
     .fetch_req     (fetch_req[3:2]),
     .fetch_addr    (fetch_addr[3:2]),
@@ -336,7 +354,7 @@ module vsp_top (
 
   vsp_const_arbiter u_const_arbiter (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (store_rst_n),
     .const_req    (const_req),
     .const_addr   (const_addr),
     .const_id     (const_id),
@@ -353,7 +371,7 @@ module vsp_top (
 
   vsp_const_store u_const_store (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (store_rst_n),
     .scan_en      (scan_en),
     .bank_read    (bank_read),
     .bank_row     (bank_row),
@@ -403,6 +421,7 @@ module vsp_top (
   vsp_feeder u_feeder (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .store_rst_n       (store_rst_n),
     .draw_start        (draw_start),
     .in_base           (in_base),
     .in_count          (in_count),

@@ -32,9 +32,9 @@ module vsp_vertex_in (
   // ---------------------------------------------------------------------------
   // Beat capture
   // ---------------------------------------------------------------------------
-  // vin_valid arrives late in the cycle, so it only loads the beat register.
-  // The row for the next beat and the ready flag come from registered state,
-  // and ready assumes that the beat offered in this cycle is taken.
+  // vin_valid arrives late in the cycle, so it only loads the beat register
+  // and the last gate of the ready flag. The row for the next beat comes
+  // from registered state.
   logic         accept;
   logic         beat_valid;
   logic [3:0]   beat_attr;
@@ -105,15 +105,17 @@ module vsp_vertex_in (
   logic [4:0]  filled;
   logic [15:0] left_counted;
   logic [4:0]  filled_counted;
-  logic        offered_last;
-  logic [15:0] left_offered;
-  logic [4:0]  filled_offered;
+  logic        room;
+  logic        closes;
 
   assign left_counted   = receive_left - {15'd0, beat_valid & beat_last};
   assign filled_counted = filled + {4'd0, beat_valid & beat_last} - {4'd0, slot_released};
-  assign offered_last   = vin_ready & next_last;
-  assign left_offered   = left_counted - {15'd0, offered_last};
-  assign filled_offered = filled_counted + {4'd0, offered_last};
+
+  // Ready stays high while a vertex and a slot are left, and falls after a
+  // taken beat that completes the last vertex or fills the last slot. Both
+  // terms come from registered state ahead of vin_valid.
+  assign room   = (left_counted != 16'd0) & (filled_counted != 5'd16);
+  assign closes = next_last & ((left_counted == 16'd1) | (filled_counted == 5'd15));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,7 +127,7 @@ module vsp_vertex_in (
       receive_left <= vertex_count;
       filled       <= 5'd0;
     end else begin
-      vin_ready    <= (left_offered != 16'd0) & (filled_offered != 5'd16);
+      vin_ready    <= room & !(accept & closes);
       receive_left <= left_counted;
       filled       <= filled_counted;
     end

@@ -28,6 +28,7 @@ package vsp_bench_pkg;
   localparam logic [31:0] STICKY_ERR_SETTINGS = 32'h4;
 
   localparam int  REG_TIMEOUT    = 4000;
+  localparam int  BUFFER_SLOTS   = 16;
 
   // ---------------------------------------------------------------------------
   // Run sizes and limits
@@ -44,6 +45,16 @@ package vsp_bench_pkg;
   localparam real LINK_LIMIT        = 10.0;
   localparam real WORD_LIMIT        = 2.0;
   localparam int  LONE_END_ROUNDS   = 4;
+  localparam int  FOLLOW_ENTRY      = 40;
+  localparam int  FOLLOW_VERTICES   = 40;
+  localparam int  FOLLOW_SETTLE     = 100;
+  localparam int  FOLLOW_TRICKLE    = 12;
+  localparam int  FOLLOW_TIMEOUT    = 1000;
+  localparam int  CUT_WORD_BASE     = 200;
+  localparam int  CUT_CONST_BASE    = 400;
+  localparam int  CUT_VERTICES      = 8;
+  localparam int  CUT_SETTLE        = 4;
+  localparam real CUT_RESET_NS      = 26.35;
 
   // ---------------------------------------------------------------------------
   // Test values
@@ -135,11 +146,14 @@ package vsp_bench_pkg;
     // -------------------------------------------------------------------------
     beat_t  vin_queue [$];
     int     vin_gap_percent = 0;
+    bit     vin_follow      = 1'b0;
     bit     vin_junk        = 1'b0;
     bit     vin_all_in      = 1'b0;
     longint vin_accepted    = 0;
     longint vin_total       = 0;
     longint first_vin_cycle = -1;
+    bit     vin_ready_unused = 1'b0;
+    bit     vin_drop_seen    = 1'b0;
 
     beat_t  expect_queue  [$];
     int     expect_vertex [$];
@@ -152,6 +166,21 @@ package vsp_bench_pkg;
     beat_t  vout_waiting_data  = '0;
     bit     core_reset_seen    = 1'b0;
     longint beats_checked      = 0;
+
+    // vin_ready high shows a free slot, which only a beat can fill, so it
+    // must stay high after a cycle without a beat while the draw has beats
+    // left. Only the ready-following sender is held to this, since it is
+    // the sender that a needless drop starves.
+    function void check_ready_drop();
+      if (vin_follow && vif.rst_n && vin_total > 0 && vin_ready_unused && vif.vin_ready !== 1'b1 &&
+          !vin_drop_seen) begin
+        vin_drop_seen = 1'b1;
+        report_error($sformatf("vin_ready fell after a cycle high with no beat taken, %0d of %0d beats taken",
+                               vin_accepted, vin_total));
+      end
+      vin_ready_unused = vif.rst_n && vin_total > 0 && !vin_all_in && vif.vin_ready === 1'b1 &&
+                         vif.vin_valid !== 1'b1;
+    endfunction
 
     task run_traffic();
       forever begin
@@ -175,11 +204,15 @@ package vsp_bench_pkg;
           if (vin_total > 0 && vin_accepted == vin_total)
             vin_all_in = 1'b1;
         end
+        check_ready_drop();
 
         if (!vif.rst_n) begin
           vif.vin_valid <= 1'b0;
         end else if (vin_queue.size() > 0) begin
-          if (vin_gap_percent > 0 && traffic_rng.chance(vin_gap_percent)) begin
+          if (vin_follow) begin
+            vif.vin_valid <= vif.vin_ready === 1'b1;
+            vif.vin_data  <= vin_queue[0];
+          end else if (vin_gap_percent > 0 && traffic_rng.chance(vin_gap_percent)) begin
             vif.vin_valid <= 1'b0;
           end else begin
             vif.vin_valid <= 1'b1;
@@ -1480,6 +1513,99 @@ package vsp_bench_pkg;
       expect_register(ADDR_VERTICES_OUT, 0, "VERTICES_OUT after a core reset");
     endtask
 
+    // Store write cut by a core reset
+    task cut_store_write(input logic [11:0] address, input logic [31:0] data, input real offset_ns);
+      fork
+        reg_write32(address, data);
+        begin
+          wait (vif.reg_req === 1'b1);
+          @(posedge vif.clk);
+          #(offset_ns);
+          pulse_core_reset(CUT_RESET_NS);
+        end
+      join
+      repeat (CUT_SETTLE) @(posedge vif.pclk);
+    endtask
+
+    // clk edges from request to acknowledge
+    task timed_write(input logic [11:0] address, input logic [31:0] data, output int cycles);
+      cycles = 0;
+      fork
+        reg_write32(address, data);
+        begin
+          wait (vif.reg_req === 1'b1);
+          while (vif.reg_ack !== 1'b1) begin
+            @(posedge vif.clk);
+            cycles = cycles + 1;
+          end
+        end
+      join
+    endtask
+
+    // Offsets count from the first clk edge after the request. Each cycle
+    // of the access is cut twice: 0.45 to 0.75 ns after its rising edge,
+    // while the macros may still sample their row, and at a phase that moves
+    // through the rest of the cycle from one cycle to the next.
+    function real cut_offset(int cut, int shift);
+      int cycle;
+      cycle = cut / 2;
+      if (cut % 2 == 0)
+        return clk_period_ns * real'(cycle) + 0.45 + 0.1 * real'(cycle % 4);
+      return clk_period_ns * real'(cycle) + 1.2 + real'((17 * (cycle + shift)) % 60) / 10.0;
+    endfunction
+
+    // The cycle in which a write reaches the macros cannot be seen at the
+    // pins, so the cuts cover the whole access
+    task cut_store_writes();
+      word_t word;
+      beat_t value;
+      beat_t held;
+      int    cycles;
+      int    cuts;
+      beat_t inputs [16];
+
+      // Length of one store write
+      timed_write(ADDR_IMEM | 12'(CUT_WORD_BASE << 1), 32'h0, cycles);
+      cuts = 2 * cycles;
+      if (CUT_WORD_BASE + cuts >= STORE_WORDS || CUT_CONST_BASE + cuts >= STORE_WORDS)
+        fail_now($sformatf("a store write takes %0d clk cycles, too many to cut", cycles));
+      $display("core_reset: store writes acknowledged %0d clk edges after the request, %0d cuts each",
+               cycles, cuts);
+
+      // Instruction words, high half cut
+      for (int k = 0; k < cuts; k++) begin
+        word = asm_word(.vop(VOP_ADD), .vdst(1), .vmask(15), .ra(1), .caddr(CUT_CONST_BASE + k), .bsel(1),
+                        .swzb(rng.range(0, 255)), .negb(rng.range(0, 1)));
+        reg_write32(ADDR_IMEM | 12'((CUT_WORD_BASE + k) << 1), word[31:0]);
+        cut_store_write(ADDR_IMEM | 12'((CUT_WORD_BASE + k) << 1) | 12'd1, word[63:32], cut_offset(k, 0));
+        model.write_word(CUT_WORD_BASE + k, word);
+      end
+
+      // Constants, w component cut. A core reset keeps the held x, y and z,
+      // so they are written once and serve every vec4.
+      held = uniform_beat(-1.0, 1.0);
+      for (int c = 0; c < 3; c++)
+        reg_write32(ADDR_CONST | 12'(CUT_CONST_BASE << 2) | 12'(c), held[c*32 +: 32]);
+      for (int k = 0; k < cuts; k++) begin
+        value = {fp32_from_real(rng.uniform(-1.0, 1.0)), held[95:0]};
+        cut_store_write(ADDR_CONST | 12'((CUT_CONST_BASE + k) << 2) | 12'd3, value[127:96], cut_offset(k, 5));
+        model.write_constant(CUT_CONST_BASE + k, value);
+      end
+      check_reset_values(32'h0);
+
+      // Draw through the cut words and constants
+      write_constant(CUT_CONST_BASE + cuts, beat_from_reals(0.5, -2.0, 1.5, 0.75));
+      write_word(CUT_WORD_BASE + cuts, asm_word(.vop(VOP_MUL), .vdst(2), .vmask(15), .ra(1),
+                                                .caddr(CUT_CONST_BASE + cuts), .bsel(1), .flow(FLOW_END)));
+      configure(CUT_WORD_BASE, 0, 2, 1, 2);
+      for (int v = 0; v < CUT_VERTICES; v++) begin
+        for (int i = 0; i < 16; i++)
+          inputs[i] = i < 2 ? uniform_beat(-2.0, 2.0) : '0;
+        queue_vertex(inputs);
+      end
+      run_queued(CUT_VERTICES);
+    endtask
+
     task test_core_reset();
       logic [31:0] value;
       logic [31:0] expected;
@@ -1487,6 +1613,9 @@ package vsp_bench_pkg;
       bit          acked;
 
       load_workload(0, 0);
+
+      // Resets across store writes
+      cut_store_writes();
 
       // Reset in the middle of a draw, with accesses during it
       configure(0, 0, 3, 3, 3);
@@ -1760,6 +1889,65 @@ package vsp_bench_pkg;
       vout_stall_percent = 0;
       run_queued(40);
       vin_gap_percent = 0;
+
+      follow_ready_draws();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Sender that follows vin_ready
+    // -------------------------------------------------------------------------
+    task queue_single_inputs(input int vertices);
+      beat_t inputs [16];
+      for (int v = 0; v < vertices; v++) begin
+        for (int i = 0; i < 16; i++)
+          inputs[i] = i == 0 ? uniform_beat(-4.0, 4.0) : '0;
+        queue_vertex(inputs);
+      end
+    endtask
+
+    // The sender offers a beat in the cycle after it saw vin_ready high, so a
+    // design that drops vin_ready for a beat it has not taken starves it
+    task follow_ready_draws();
+      int taken;
+      int still;
+
+      write_word(FOLLOW_ENTRY, asm_word(.flow(FLOW_END)));
+      vin_follow    = 1'b1;
+      vin_drop_seen = 1'b0;
+
+      // Single-beat draw
+      configure(FOLLOW_ENTRY, 0, 1, 0, 1);
+      queue_single_inputs(1);
+      open_draw(1);
+      finish_draw(0, FOLLOW_TIMEOUT);
+
+      // Both vertex buffers fill while vout_ready is held low. Outputs are
+      // then let out one at a time, so that every remaining beat, the last
+      // included, waits for a slot and is offered just after vin_ready rises.
+      configure(FOLLOW_ENTRY, 0, 1, 0, 1);
+      queue_single_inputs(FOLLOW_VERTICES);
+      vout_hold = 1'b1;
+      open_draw(FOLLOW_VERTICES);
+      taken = -1;
+      still = 0;
+      while (still < FOLLOW_SETTLE) begin
+        @(posedge vif.clk);
+        still = int'(vin_accepted) == taken ? still + 1 : 0;
+        taken = int'(vin_accepted);
+      end
+      $display("backpressure: %0d beats taken with vout_ready held low", taken);
+      if (taken < 2 * BUFFER_SLOTS)
+        report_error($sformatf("%0d beats taken with vout_ready held low, both vertex buffers hold %0d",
+                               taken, 2 * BUFFER_SLOTS));
+      for (int k = 0; k < FOLLOW_VERTICES && !vin_all_in; k++) begin
+        vout_hold = 1'b0;
+        @(posedge vif.clk);
+        vout_hold = 1'b1;
+        repeat (FOLLOW_TRICKLE) @(posedge vif.clk);
+      end
+      vout_hold = 1'b0;
+      finish_draw(0, FOLLOW_TIMEOUT);
+      vin_follow = 1'b0;
     endtask
 
     // -------------------------------------------------------------------------
