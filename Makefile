@@ -427,6 +427,12 @@ own-cases: own-parasitics
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_STATUS := $(BUILD)/signoff-status
 
+# Extra arguments of each level's run, such as --record after a change that
+# moves the recorded figures. The two runs go side by side, so give --record
+# to one level at a time.
+SIGNOFF_TILE_ARGS ?=
+SIGNOFF_TOP_ARGS  ?=
+
 .PHONY: signoff signoff-tile-run signoff-top-run
 signoff:
 	$(MAKE) tile
@@ -441,10 +447,10 @@ signoff:
 	exit $$status
 
 signoff-tile-run:
-	$(SIGNOFF) run signoff/vsp_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsp_tile; \
+	$(SIGNOFF) run signoff/vsp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_TILE_ARGS) --out $(BUILD)/signoff/vsp_tile; \
 	  echo $$? >$(SIGNOFF_STATUS)/signoff-vsp_tile
 
 signoff-top-run:
 	$(MAKE) top-gds top-views; echo $$? >$(SIGNOFF_STATUS)/top-flow
-	$(SIGNOFF) run signoff/vsp_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vsp_top; \
+	$(SIGNOFF) run signoff/vsp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP_ARGS) --out $(BUILD)/signoff/vsp_top; \
 	  echo $$? >$(SIGNOFF_STATUS)/signoff-vsp_top
