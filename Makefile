@@ -199,20 +199,40 @@ check-settings:
 	DESIGN=vsp_tile $(CHECK) scripts/check_floorplan.tcl
 	DESIGN=vsp_top $(CHECK) scripts/check_floorplan.tcl
 
-# Each bad input must make the check fail. A case's name starts with its
-# level.
+# Each bad settings file must make the check fail on a rule, and a run that
+# stops without a FAIL line fails the target. A case's name starts with its
+# level; the database cases (*.odb.tcl, *.pending) run in ci-tile.
 check-cases:
-	@for case in tests/cases/*.tcl; do \
+	@for case in $(filter-out %.odb.tcl,$(wildcard tests/cases/*.tcl)); do \
 	  design=$$(basename $$case | cut -d. -f1); \
-	  if DESIGN=$$design EXTRA_SETTINGS=$$case $(CHECK) scripts/check_floorplan.tcl >/dev/null 2>&1; then \
+	  if output=$$(DESIGN=$$design EXTRA_SETTINGS=$$case $(CHECK) scripts/check_floorplan.tcl 2>&1); then \
 	    echo "$$case: passed the check"; exit 1; \
-	  else echo "$$case: rejected"; fi; \
+	  fi; \
+	  failure=$$(grep -m1 "^FAIL" <<<"$$output") || \
+	    { tail -5 <<<"$$output"; echo "$$case: failed without a FAIL line"; exit 1; }; \
+	  echo "$$case: rejected: $${failure#FAIL }"; \
 	done
 
-# The tile through global placement, then its database checks.
+# Database cases: each bad input, read with the tile's placed database, must
+# fail with the failure given for it. PENDING points the check at another
+# list of accepted misses.
+TILE_CASES := $(BUILD)/ci/cases
+tile_case = DESIGN=vsp_tile ODB=$(BUILD)/vsp_tile/5_gpl.odb $(2) $(CHECK) scripts/check_floorplan.tcl \
+  >$(TILE_CASES)/$(1).log 2>&1 && { echo "$(1): passed the check"; exit 1; }; \
+  grep -q "$(3)" $(TILE_CASES)/$(1).log && echo "$(1): rejected" || \
+  { tail -5 $(TILE_CASES)/$(1).log; echo "$(1): failed for another reason"; exit 1; }
+
+# The tile through global placement, then its database checks and cases.
 ci-tile: $(BUILD)/vsp_tile/5_gpl.odb check
 	DESIGN=vsp_tile ODB=$(BUILD)/vsp_tile/5_gpl.odb $(CHECK) scripts/check_floorplan.tcl
 	DESIGN=vsp_tile ODB=$(BUILD)/vsp_tile/5_gpl.odb $(CHECK) scripts/check_slices.tcl
+	@mkdir -p $(TILE_CASES)
+	@$(call tile_case,vsp_tile.unlisted_utilization, \
+	  PENDING=tests/cases/vsp_tile.unlisted_utilization.pending,^FAIL utilization)
+	@$(call tile_case,vsp_tile.stale_row, \
+	  PENDING=tests/cases/vsp_tile.stale_row.pending,^FAIL floorplan:vsp_tile:route_layers is stale)
+	@$(call tile_case,vsp_tile.cells_in_blockage, \
+	  EXTRA_SETTINGS=tests/cases/vsp_tile.cells_in_blockage.odb.tcl,standard cells inside placement blockage)
 
 FORCE:
 
@@ -375,10 +395,11 @@ own-floorplan:
 	for level in vsp_tile:$(OWN_TILE_ODB) vsp_top:$(OWN_TOP_ODB); do \
 	  design=$${level%%:*}; \
 	  for check in check_floorplan check_slices; do \
-	    if DESIGN=$$design ODB=$${level#*:} $(CHECK) scripts/$$check.tcl \
-	        >$(OWN_DIR)/floorplan/$${design}_$$check.txt 2>&1; then result=PASS; \
+	    report=$(OWN_DIR)/floorplan/$${design}_$$check.txt; \
+	    if DESIGN=$$design ODB=$${level#*:} $(CHECK) scripts/$$check.tcl >$$report 2>&1; then \
+	      result=PASS; grep -q "^OPEN" $$report && result=OPEN; \
 	    else result=FAIL; status=1; fi; \
-	    echo "$$design $$check: $$result ($(OWN_DIR)/floorplan/$${design}_$$check.txt)" >>$(OWN_DIR)/floorplan.txt; \
+	    echo "$$design $$check: $$result ($$report)" >>$(OWN_DIR)/floorplan.txt; \
 	  done; \
 	done; \
 	cat $(OWN_DIR)/floorplan.txt; \

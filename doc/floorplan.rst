@@ -834,13 +834,26 @@ Target              Output                         Work
 ``tile-gpl``        ``5_gpl.odb``                  Slices, global placement, ties, scan chains
 ``tile-place``      ``6_place.odb``                Repair, legalization, reports, pictures
 ``tile-views``      ``vsp_tile.lef``, ``.lib``     Abstract and one timing model a corner
-``ci-tile``         none                           Tile to global placement, then the checks
+``ci-tile``         none                           Tile to global placement, checks, cases
 ==================  =============================  =========================================
 
 The flow stops on a constraint that names a missing object, on an
 unconstrained endpoint, on a grid shape that reaches no supply pin and on an
 illegal placement. ``scripts/check_floorplan.tcl`` holds each level's settings
 to the rules of sections 2 to 4 (grids, tile row, macro overlap, gap and spine
-use, pin ranges, slice columns and regions) and, given a database, checks the
-macros, the supply pins and every scan chain. ``scripts/check_slices.tcl``
+use, pin ranges, slice columns and regions) and to the requirements: each pin
+pattern on its edge (sections 2.3 and 3.6), signal and pin layers from Metal1
+up to exactly Metal4 in the tile and Metal5 at the top, a positive row halo
+around macros, and a placement blockage over each centre gap from its row's
+bottom edge (section 3.5). Given a database, it also checks the macros, the
+utilization against 58% in the tile and 52% at the top (counted as in section
+3.8, fill left out), every signal pin's shape on its edge, the database's
+routing-layer limits, rows clear of each macro's halo, no legalized cell in
+a blockage (a global placement's other cells are counted, not judged), the
+supply pins and every scan chain. Without a database it prints
+that the utilization was not measured. A miss with a row
+``floorplan:LEVEL:RULE`` in ``signoff/pending`` (rules ``utilization``,
+``pin_sides``, ``route_layers``, ``keep_outs``) prints as ``OPEN`` and does
+not fail; a row whose rule holds fails as stale. ``PENDING`` names another
+list, which the database cases of ``ci-tile`` use. ``scripts/check_slices.tcl``
 reports any flip-flop outside its bit-slice column or register region.

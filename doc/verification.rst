@@ -625,6 +625,10 @@ the database, written by ``scripts/estimate_spef.tcl``, stands in for it. No
 flow stage is a prerequisite of these targets, so a check never starts a
 stage, and a missing file fails the check that reads it.
 
+The floorplan check's rules are listed in the floorplan document (section
+5). Its result reads OPEN when it passed with misses that stand in the
+pending list, such as both levels' utilization.
+
 Each check must fail on its bad input in ``tests/cases/``, and with the
 failure that the check gives for that input. ``make own-cases`` runs the
 cases and fails if one passes, fails for another reason, or cannot be

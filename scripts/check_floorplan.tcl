@@ -2,7 +2,8 @@
 # check_floorplan.tcl : floorplan, scan and settings rules of one level
 # =============================================================================
 # Run: DESIGN=vsp_top [ODB=build/vsp_top/5_gpl.odb] openroad -exit scripts/check_floorplan.tcl
-# EXTRA_SETTINGS is read after the level's settings, as in the flow.
+# EXTRA_SETTINGS is read after the level's settings, as in the flow. PENDING
+# names the list of accepted misses (signoff/pending by default).
 
 set design $::env(DESIGN)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -68,6 +69,12 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
 }
 
+# A database box in um
+proc microns {box} {
+  global micron
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $micron}}]
+}
+
 # Width and height of a macro from its LEF, or of a block from its settings.
 proc macro_size {master} {
   global kit_sram
@@ -84,6 +91,106 @@ proc macro_size {master} {
   close $file
   regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height
   return [list $width $height]
+}
+
+# The first edge of the requirements whose pattern takes the port name.
+proc required_edge {name} {
+  foreach {pattern edge} [dict get $::required pin_edges] {
+    if {[string match $pattern $name]} {
+      return $edge
+    }
+  }
+  return ""
+}
+
+proc on_edge {box edge} {
+  global die_x0 die_y0 die_x1 die_y1
+  lassign $box x0 y0 x1 y1
+  switch -- $edge {
+    left    { return [expr {abs($x0 - $die_x0) < 1e-3}] }
+    right   { return [expr {abs($x1 - $die_x1) < 1e-3}] }
+    top     { return [expr {abs($y1 - $die_y1) < 1e-3}] }
+    bottom  { return [expr {abs($y0 - $die_y0) < 1e-3}] }
+  }
+  return 0
+}
+
+# Layers from a range such as Metal2-Metal4, or from a list of names.
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+proc layer_list {text} {
+  global layer_order
+  if {[regexp {^(\w+)-(\w+)$} $text -> low high]} {
+    set first [lsearch -exact $layer_order $low]
+    set last [lsearch -exact $layer_order $high]
+    if {$first < 0 || $last < $first} {
+      return [list $text]
+    }
+    return [lrange $layer_order $first $last]
+  }
+  return $text
+}
+
+# -----------------------------------------------------------------------------
+# Requirements
+# -----------------------------------------------------------------------------
+# Starting utilization in percent, the edge of each port pattern, and the
+# highest signal layer; each level routes from Metal1 up to that layer.
+set requirements {
+  vsp_tile {
+    utilization 58
+    pin_edges   {* top}
+    top_layer   Metal4
+  }
+  vsp_top {
+    utilization 52
+    pin_edges   {vin_* left vout_* right reg_* top pclk top prst_n top
+                 scan_* top test_mode top rst_n top clk top}
+    top_layer   Metal5
+  }
+}
+set required [dict get $requirements $design]
+
+# -----------------------------------------------------------------------------
+# Accepted misses
+# -----------------------------------------------------------------------------
+# A row keyed floorplan:LEVEL:RULE turns a miss of that rule at that level
+# into an open item. A row whose rule holds is stale and fails, as does a
+# row that no rule can judge.
+set rules   {utilization pin_sides route_layers keep_outs}
+set judged  {}
+set missed  {}
+set pending [dict create]
+set pending_file [expr {[info exists ::env(PENDING)] && $::env(PENDING) ne "" ? $::env(PENDING) : "signoff/pending"}]
+set file [open $pending_file]
+set lines [split [read $file] \n]
+close $file
+foreach line $lines {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S} $line -> key]} {
+    fail "$pending_file: row without a reason: $line"
+    continue
+  }
+  if {![string match floorplan:* $key]} {
+    continue
+  }
+  if {![regexp {^floorplan:([^:]+):([^:]+)$} $key -> level rule] || $rule ni $rules ||
+      ![file exists flow/$level.tcl]} {
+    fail "$pending_file: $key names no level and rule of this check"
+  } elseif {$level eq $design} {
+    dict set pending $rule $line
+  }
+}
+
+proc miss {rule message} {
+  global design pending missed pending_file
+  lappend missed $rule
+  if {[dict exists $pending $rule]} {
+    puts "OPEN floorplan:$design:$rule: $message"
+  } else {
+    fail "$rule: $message (floorplan:$design:$rule not pending)"
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -256,6 +363,125 @@ if {[info exists pin_fixed]} {
   }
 }
 
+# Pin sides in the settings
+lappend judged pin_sides
+set patterns {}
+foreach {group edge low high group_patterns} $pin_groups {
+  foreach pattern $group_patterns {
+    set wanted [required_edge $pattern]
+    if {$wanted eq ""} {
+      miss pin_sides "pattern $pattern of group $group has no required edge"
+    } elseif {$edge ne $wanted} {
+      miss pin_sides "group $group puts $pattern on the $edge edge, $wanted required"
+    }
+    lappend patterns $pattern
+  }
+}
+if {[info exists pin_fixed]} {
+  foreach {name layer x y} $pin_fixed {
+    set wanted [required_edge $name]
+    if {$wanted eq "" || ![on_edge [list $x $y $x $y] $wanted]} {
+      miss pin_sides "fixed pin $name at $x $y is not on the [expr {$wanted eq "" ? "required" : $wanted}] edge"
+    }
+    lappend patterns $name
+  }
+}
+foreach {pattern edge} [dict get $required pin_edges] {
+  if {$pattern ne "*" && ![llength [lsearch -all -inline -glob $patterns $pattern]]} {
+    miss pin_sides "no pin group or fixed pin holds $pattern"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+lappend judged route_layers
+set top_layer [dict get $required top_layer]
+set highest [lsearch -exact $layer_order $top_layer]
+set signals [layer_list $signal_layers]
+foreach layer $signals {
+  set index [lsearch -exact $layer_order $layer]
+  if {$index < 0 || $index > $highest} {
+    miss route_layers "signal layer $layer lies outside Metal1 to $top_layer"
+  }
+}
+if {[lindex $signals end] ne $top_layer} {
+  miss route_layers "signal layers $signal_layers end on [lindex $signals end], $top_layer required"
+}
+set pin_layers [concat $pin_layers_vertical $pin_layers_horizontal]
+if {[info exists pin_fixed]} {
+  foreach {name layer x y} $pin_fixed {
+    lappend pin_layers $layer
+  }
+}
+if {[info exists eco_clock_layers]} {
+  lappend pin_layers {*}[layer_list $eco_clock_layers]
+}
+foreach layer [lsort -unique $pin_layers] {
+  set index [lsearch -exact $layer_order $layer]
+  if {$index < 0 || $index > $highest} {
+    miss route_layers "pin or clock layer $layer lies outside Metal1 to $top_layer"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Keep-outs
+# -----------------------------------------------------------------------------
+lappend judged keep_outs
+lassign $row_halo halo_x halo_y
+if {[llength $boxes] && ([llength $row_halo] != 2 || ![string is double -strict $halo_x] ||
+    ![string is double -strict $halo_y] || $halo_x <= 0 || $halo_y <= 0)} {
+  miss keep_outs "row halo {$row_halo} around the macros is not positive in x and y"
+}
+
+# Blockages: each spans a centre gap of a macro row from the row's bottom
+# edge and ends at most at its top edge, and each centre gap has one. The
+# top of a gap may stay open for port buffers, as row 3's does.
+set centre_gaps {}
+if {[info exists route_gaps]} {
+  foreach {name row_y x0 x1 nets} $route_gaps {
+    if {![string match *_centre $name]} {
+      continue
+    }
+    set row_top $row_y
+    foreach {pattern box} $boxes {
+      if {abs([lindex $box 1] - $row_y) < 1e-3} {
+        set row_top [expr {max($row_top, [lindex $box 3])}]
+      }
+    }
+    dict set centre_gaps $name [list $row_y $x0 $x1 $row_top]
+  }
+}
+if {[llength $place_blockages] % 4} {
+  miss keep_outs "placement blockages {$place_blockages} are not boxes of four values"
+}
+set covered {}
+foreach {x0 y0 x1 y1} $place_blockages {
+  set box [list $x0 $y0 $x1 $y1]
+  if {$x0 < $die_x0 - 1e-3 || $y0 < $die_y0 - 1e-3 || $x1 > $die_x1 + 1e-3 || $y1 > $die_y1 + 1e-3} {
+    miss keep_outs "placement blockage ($box) lies outside the die"
+  }
+  set gap ""
+  dict for {name span} $centre_gaps {
+    lassign $span row_y gap_x0 gap_x1 row_top
+    if {abs($x0 - $gap_x0) < 1e-3 && abs($x1 - $gap_x1) < 1e-3 && abs($y0 - $row_y) < 1e-3 &&
+        $y1 > $y0 && $y1 < $row_top + 1e-3} {
+      set gap $name
+    }
+  }
+  if {$gap eq ""} {
+    miss keep_outs "placement blockage ($box) does not span a centre gap from its row's bottom edge"
+  } elseif {$gap in $covered} {
+    miss keep_outs "gap $gap has more than one placement blockage"
+  }
+  lappend covered $gap
+}
+foreach name [dict keys $centre_gaps] {
+  if {$name ni $covered} {
+    miss keep_outs "centre gap $name has no placement blockage"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Scan and slices
 # -----------------------------------------------------------------------------
@@ -319,8 +545,7 @@ if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
 
-  set die [$block getDieArea]
-  set found [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / $micron}}]
+  set found [microns [$block getDieArea]]
   foreach value $found wanted $die_area {
     if {abs($value - $wanted) > 1e-3} {
       fail "die is $found, settings give $die_area"
@@ -346,6 +571,153 @@ if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
       fail "macro [$inst getName] is not fixed at $x $y $orient"
     }
   }
+
+  # Utilization as the flow reports it: standard cells and SRAMs over the
+  # core less util_exclude. Fill is left out, so that a finished database
+  # reads as its placement did.
+  lappend judged utilization
+  set core [$block getCoreArea]
+  set counted [expr {[$core dx] * [$core dy] / $micron / $micron}]
+  foreach {x0 y0 x1 y1} $util_exclude {
+    set counted [expr {$counted - ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set cells 0.0
+  set srams 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+      set cells [expr {$cells + $area}]
+    } elseif {[string match RM_IHPSG13_* [$master getName]]} {
+      set srams [expr {$srams + $area}]
+    }
+  }
+  set utilization [expr {100.0 * ($cells + $srams) / $counted}]
+  set target [dict get $required utilization]
+  puts [format "utilization %.1f%%, target %d%% (cells %.0f um2, SRAMs %.0f um2, core counted %.0f um2)" \
+    $utilization $target $cells $srams $counted]
+  if {$utilization < $target} {
+    miss utilization [format "%.1f%% against %d%%" $utilization $target]
+  }
+
+  # Pin sides of the placed pins
+  set pins 0
+  set off {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set wanted [required_edge $name]
+    if {$wanted eq ""} {
+      miss pin_sides "pin $name has no required edge"
+      continue
+    }
+    set shapes [$bterm getBPins]
+    if {![llength $shapes]} {
+      miss pin_sides "pin $name has no shape"
+    }
+    foreach shape $shapes {
+      set box [microns [$shape getBBox]]
+      if {![on_edge $box $wanted]} {
+        dict lappend off $wanted $name
+        break
+      }
+    }
+    incr pins
+  }
+  dict for {edge names} $off {
+    miss pin_sides "[llength $names] pins are not on the $edge edge, such as [lindex $names 0]"
+  }
+  puts "pin sides: [expr {$pins - [llength [concat {*}[dict values $off]]]}] of $pins signal pins on their required edges"
+
+  # Routing-layer limits kept in the database
+  set tech [ord::get_db_tech]
+  set low [$block getMinRoutingLayer]
+  set high [$block getMaxRoutingLayer]
+  if {$high <= 0} {
+    puts "routing layers: the database keeps no limits"
+  } else {
+    set low_layer [[$tech findRoutingLayer $low] getName]
+    set high_layer [[$tech findRoutingLayer $high] getName]
+    puts "routing layers: $low_layer to $high_layer in the database"
+    if {$low < 1 || $high_layer ne $top_layer} {
+      miss route_layers "database routes $low_layer to $high_layer, Metal1 to $top_layer required"
+    }
+  }
+
+  # Rows clear of the macro halos
+  set keep_outs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lassign [microns [$inst getBBox]] x0 y0 x1 y1
+      lappend keep_outs [$inst getName] \
+        [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+    }
+  }
+  set rows 0
+  set crowded {}
+  foreach row [$block getRows] {
+    set box [microns [$row getBBox]]
+    foreach {name keep_out} $keep_outs {
+      if {[overlaps $box $keep_out]} {
+        lappend crowded "[$row getName] ($box) in the halo of $name"
+      }
+    }
+    incr rows
+  }
+  if {[llength $crowded]} {
+    miss keep_outs "[llength $crowded] rows reach into a macro's halo, such as [lindex $crowded 0]"
+  }
+  puts "keep-outs: $rows rows checked against [expr {[llength $keep_outs] / 2}] macro halos"
+
+  # Cells clear of the settings' blockages and the database's full ones
+  set blockages {}
+  foreach {x0 y0 x1 y1} $place_blockages {
+    lappend blockages [format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+  }
+  foreach blockage [$block getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {[$blockage isSoft] || ($density > 0 && $density < 100)} {
+      continue
+    }
+    set box [format "%.3f %.3f %.3f %.3f" {*}[microns [$blockage getBBox]]]
+    if {$box ni $blockages} {
+      lappend blockages $box
+    }
+  }
+
+  # Global placement lets cells into the blockages and the legalizer moves
+  # them out, so only cells on the site grid are judged.
+  set site_step [expr {round($site_width * $micron)}]
+  set row_step [expr {round($row_height * $micron)}]
+  set legal {}
+  set off_grid 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && ([$box xMin] - [$core xMin]) % $site_step == 0 &&
+        ([$box yMin] - [$core yMin]) % $row_step == 0} {
+      lappend legal [$inst getName] [microns $box]
+    } else {
+      incr off_grid
+    }
+  }
+  foreach blockage $blockages {
+    set inside {}
+    foreach {name box} $legal {
+      if {[overlaps $box $blockage]} {
+        lappend inside $name
+      }
+    }
+    if {[llength $inside]} {
+      miss keep_outs "[llength $inside] standard cells inside placement blockage ($blockage), such as [lindex $inside 0]"
+    }
+  }
+  puts "keep-outs: [expr {[llength $legal] / 2}] legalized cells checked against [llength $blockages] placement blockages,\
+    $off_grid off the site grid not judged"
 
   # Supplies: every supply pin on a net.
   set open 0
@@ -445,12 +817,26 @@ if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
       fail "[expr {[llength $flops] - [dict size $seen]}] scan flip-flops are on no chain"
     }
   }
+} else {
+  puts "utilization: not measured (no database)"
 }
 
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
+dict for {rule row} $pending {
+  if {$rule ni $judged} {
+    puts "floorplan:$design:$rule: not judged (no database)"
+  } elseif {$rule ni $missed} {
+    fail "floorplan:$design:$rule is stale: the rule holds, remove its row from $pending_file"
+  }
+}
 if {$failures} {
   error "$design: $failures floorplan rules broken"
 }
-puts "$design: floorplan rules hold"
+set open_rules [llength [lsort -unique $missed]]
+if {$open_rules} {
+  puts "$design: floorplan rules hold, $open_rules open in $pending_file"
+} else {
+  puts "$design: floorplan rules hold"
+}
