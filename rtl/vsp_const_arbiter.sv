@@ -226,6 +226,16 @@ module vsp_const_arbiter (
   logic [3:0]           check_drop;
   logic [3:0]           check_granted;
 
+  // Judged from the first reset on, whatever the registers start with: the
+  // reset asserts on a clk edge, after the registers' first cycles
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       check_granted[i] = grant[0][i] | grant[1][i];
@@ -251,9 +261,9 @@ module vsp_const_arbiter (
           end else if (resend[b][i] & !grant[b][i]) begin
             check_losses[b][i] <= check_losses[b][i] + 2'd1;
           end
-          assert (!(resend[b][i] & !grant[b][i] & (check_losses[b][i] == 2'd3)))
+          assert (!check_armed | !(resend[b][i] & !grant[b][i] & (check_losses[b][i] == 2'd3)))
             else $error("tile %0d waited more than four rounds on bank %0d", i, b);
-          assert (!resend[b][i] | (request_addr[i][8:1] == check_owed_addr[b][i]))
+          assert (!check_armed | !resend[b][i] | (request_addr[i][8:1] == check_owed_addr[b][i]))
             else $error("tile %0d resent entry %0h with another address", i, request_id[i]);
         end
       end
@@ -266,7 +276,7 @@ module vsp_const_arbiter (
         unsent = check_drop[i] ? 8'd0 : check_unsent[i];
         resent = request_valid[i] & lost[request_id[i][2:0]];
         if (request_valid[i]) begin
-          assert (resent | (check_wait[i] < 4'(RESEND_WINDOW)))
+          assert (!check_armed | resent | (check_wait[i] < 4'(RESEND_WINDOW)))
             else $error("tile %0d sent a new constant request before its lost one", i);
           unsent[request_id[i][2:0]] = 1'b0;
           lost[request_id[i][2:0]]   = !check_granted[i];

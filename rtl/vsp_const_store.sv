@@ -21,7 +21,7 @@ module vsp_const_store (
 );
 
   logic [1:0] captured;
-  logic       check_armed;
+  logic       check_armed = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -31,6 +31,7 @@ module vsp_const_store (
     end
   end
 
+  // Armed at the first edge, whatever the registers start with
   always_ff @(posedge clk) begin
     check_armed <= 1'b1;
   end

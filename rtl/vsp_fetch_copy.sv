@@ -124,15 +124,16 @@ module vsp_fetch_copy (
   // ---------------------------------------------------------------------------
   // Bank pin check
   // ---------------------------------------------------------------------------
-  // The macros sample their row up to 0.85 ns after the edge but their
-  // enables only 0.37 ns after it, so a pin that changes between edges can
-  // write another row.
-  logic check_armed;
+  // Armed at the first edge, whatever the registers start with
+  logic check_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     check_armed <= 1'b1;
   end
 
+  // The macros sample their row up to 0.85 ns after the edge but their
+  // enables only 0.37 ns after it, so a pin that changes between edges can
+  // write another row.
   always @(bank_enable_even, bank_enable_odd, write_even, write_odd, bank_row) begin
     assert (!check_armed | (clk & !$sampled(clk)))
       else $error("instruction bank pins changed between clk edges");
