@@ -341,11 +341,16 @@ set eco_boundary_resize 0
 # since the ECO routes that net again (see boundary.tcl).
 set eco_boundary_max_span 120
 
-# Setup is repaired in the ECO to this margin (ns), by sizing alone. Flat
-# timing of run R23 read -0.103 ns at slow from the hub's select register
-# to a tile's load data (a chain of drive-1 buffers into the tile's input
-# delay cell) where sign-off on the tile's views read the top met.
+# Setup is repaired in the ECO to this margin (ns). Flat timing of run R23
+# read -0.103 ns at slow from the hub's select register to a tile's load
+# data (a chain of drive-1 buffers into the tile's input delay cell) where
+# sign-off on the tile's views read the top met.
 set eco_setup_margin 0.15
+
+# The repair may insert buffers as well: in run R24's first ECO, sizing
+# alone left -0.088 ns on the vertex input's converted data into
+# u_buffer_high, driven by a nor3_2 into 0.133 pF (1.3 ns of slew).
+set eco_setup_buffering 1
 
 # The top's own registers clocked earlier than their mean by more than this
 # (ns) at slow are delayed, in the steps of eco_boundary_step, after the

@@ -233,6 +233,8 @@ module vsp_const_arbiter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_armed <= 1'b1;
+    end else begin
+      check_armed <= check_armed;
     end
   end
 

@@ -33,8 +33,8 @@ module vsp_vertex_in (
   // Beat capture
   // ---------------------------------------------------------------------------
   // vin_valid arrives late in the cycle, so it only loads the beat register
-  // and the last gate of the ready flag. The row for the next beat comes
-  // from registered state.
+  // and selects the ready flag. The row for the next beat comes from
+  // registered state.
   logic         accept;
   logic         beat_valid;
   logic [3:0]   beat_attr;
@@ -107,15 +107,27 @@ module vsp_vertex_in (
   logic [4:0]  filled_counted;
   logic        room;
   logic        closes;
+  logic        room_taken;
+  logic        ready_next;
 
   assign left_counted   = receive_left - {15'd0, beat_valid & beat_last};
   assign filled_counted = filled + {4'd0, beat_valid & beat_last} - {4'd0, slot_released};
 
   // Ready stays high while a vertex and a slot are left, and falls after a
-  // taken beat that completes the last vertex or fills the last slot. Both
-  // terms come from registered state ahead of vin_valid.
-  assign room   = (left_counted != 16'd0) & (filled_counted != 5'd16);
-  assign closes = next_last & ((left_counted == 16'd1) | (filled_counted == 5'd15));
+  // taken beat that completes the last vertex or fills the last slot.
+  assign room       = (left_counted != 16'd0) & (filled_counted != 5'd16);
+  assign closes     = next_last & ((left_counted == 16'd1) | (filled_counted == 5'd15));
+  assign room_taken = room & !(vin_ready & closes);
+
+  // vin_valid arrives 4.9 ns into the cycle, so it selects between the two
+  // early values in a kit cell, where synthesis cannot fold it into the
+  // counts' logic.
+  sg13g2_mux2_2 u_ready_select (
+    .A0 (room),
+    .A1 (room_taken),
+    .S  (vin_valid),
+    .X  (ready_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +139,7 @@ module vsp_vertex_in (
       receive_left <= vertex_count;
       filled       <= 5'd0;
     end else begin
-      vin_ready    <= room & !(accept & closes);
+      vin_ready    <= ready_next;
       receive_left <= left_counted;
       filled       <= filled_counted;
     end
