@@ -449,16 +449,16 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_STATUS := $(BUILD)/signoff-status
 
 # Extra arguments of each level's run, such as --record after a change that
-# moves the recorded figures. The two runs go side by side, so give --record
-# to one level at a time.
+# moves the recorded figures
 SIGNOFF_TILE_ARGS ?=
 SIGNOFF_TOP_ARGS  ?=
 
-.PHONY: signoff signoff-tile-run signoff-top-run
+.PHONY: signoff signoff-tile-run signoff-top-flow signoff-top-run
 signoff:
 	$(MAKE) tile
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j 2 signoff-tile-run signoff-top-run
+	$(MAKE) -j 2 signoff-tile-run signoff-top-flow
+	$(MAKE) signoff-top-run
 	@for check in own-checks own-cases xprop xprop-cases; do \
 	  $(MAKE) --no-print-directory $$check XPROP_STAGE=final; echo $$? >$(SIGNOFF_STATUS)/$$check; \
 	done
@@ -471,7 +471,11 @@ signoff-tile-run:
 	$(SIGNOFF) run signoff/vsp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_TILE_ARGS) --out $(BUILD)/signoff/vsp_tile; \
 	  echo $$? >$(SIGNOFF_STATUS)/signoff-vsp_tile
 
-signoff-top-run:
+signoff-top-flow:
 	$(MAKE) top-gds top-views; echo $$? >$(SIGNOFF_STATUS)/top-flow
+
+# The top's run trusts the tile's layout on the report of the tile's run,
+# whose DRC and LVS passed on the same GDS, so it starts after that run.
+signoff-top-run:
 	$(SIGNOFF) run signoff/vsp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_TOP_ARGS) --out $(BUILD)/signoff/vsp_top; \
 	  echo $$? >$(SIGNOFF_STATUS)/signoff-vsp_top
