@@ -453,8 +453,9 @@ escaped name ends at white space.
 ``clk`` runs at 7.5 ns and ``pclk`` at 20 ns, starting 3.1 ns after
 ``clk``. Both resets fall at 1 ns. ``prst_n`` is released at 96.3 ns and
 ``rst_n`` at 109.2 ns, so the core reset lasts 14 ``clk`` cycles before its
-synchronizer. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. The
-phases of the run are listed in the table below.
+synchronizer. ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode``
+is raised only in phase 6. The phases of the run are listed in the table
+below.
 
 =====  ================================================================
 Phase  Stimulus
@@ -470,12 +471,15 @@ Phase  Stimulus
        followed by END words), and a draw of one vertex with one input and
        one output. The output beat must equal the input beat
 5      100 idle cycles as in phase 3
+6      ``test_mode`` rises with the core running, ``rst_n`` is pulsed low
+       for 120 ns through the bypass, and STATUS is read after 100 idle
+       cycles, again after ``test_mode`` falls. CORE_RESET must be clear
 =====  ================================================================
 
 The program is followed by END words because the tile fetches ahead of
 issue. An unknown word in its queue would make its constant request
-unknown, which a written store never gives. The run makes 101 register
-accesses and checks 4300 clock edges.
+unknown, which a written store never gives. The run makes 103 register
+accesses and checks about 4,660 clock edges.
 
 7.3 Checks
 ----------
@@ -512,9 +516,10 @@ printed.
 --------------
 
 The bad inputs are ``sed`` patches in ``tests/cases/``, applied to a copy of
-the netlist of the level that begins the file's name. Each ties the reset
-pin of one register high, so that the register keeps its unknown start
-value. ``make xprop-cases`` requires every case to end in ``XPROP FAIL``, and
+the netlist of the level that begins the file's name. The first three tie
+the reset pin of one register high, so that the register keeps its unknown
+start value, and the fourth cuts the core reset's test bypass.
+``make xprop-cases`` requires every case to end in ``XPROP FAIL``, and
 fails if a patch changes nothing. The cases are listed in the table below.
 
 ==================================  ==============================  =====================================
@@ -526,6 +531,8 @@ Case                                Register without reset          First error 
                                                                     STATUS read
 ``vsp_tile.xprop_fault.sed``        ``u_sequencer.fault_reg``       ``ctl_fault`` of every tile unknown
                                                                     at the ``clk`` edge of 3.8 ns
+``vsp_top.xprop_test_reset.sed``    Core reset held low while       ``register 000 reads 00080100`` in
+                                    ``test_mode`` is high           phase 6
 ==================================  ==============================  =====================================
 
 7.5 Results

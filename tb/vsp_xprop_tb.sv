@@ -40,6 +40,7 @@ module vsp_xprop_tb;
   reg          vin_valid  = 1'b0;
   reg  [127:0] vin_data   = 128'd0;
   reg          vout_ready = 1'b0;
+  reg          test_mode  = 1'b0;
   reg          reg_req    = 1'b0;
   reg          reg_write  = 1'b0;
   reg  [11:0]  reg_addr   = 12'd0;
@@ -69,7 +70,7 @@ module vsp_xprop_tb;
     .reg_wdata  (reg_wdata),
     .reg_rdata  (reg_rdata),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (6'd0),
     .scan_out   (scan_out)
   );
@@ -326,6 +327,20 @@ module vsp_xprop_tb;
     // One vertex, then idle
     run_vertex;
     idle(IDLE_CYCLES / 2, 1'b1);
+
+    // Test mode entered with the core running, then a core reset through the
+    // bypass: the core must come back, with CORE_RESET clear
+    test_mode = 1'b1;
+    #4.1;
+    rst_n = 1'b0;
+    #120.0;
+    rst_n = 1'b1;
+    idle(IDLE_CYCLES / 2, 1'b0);
+    expect_register(ADDR_STATUS, 32'h0000FFFF, 32'h00000000);
+    #2.9;
+    test_mode = 1'b0;
+    idle(IDLE_CYCLES / 2, 1'b0);
+    expect_register(ADDR_STATUS, 32'h0000FFFF, 32'h00000000);
 
     $display("xprop: %0d clock edges checked, %0d register accesses, %0d errors", checked, accesses, errors);
     if (errors == 0)
