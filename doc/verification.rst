@@ -541,10 +541,11 @@ Case                                Register without reset          First error 
 The runs made and their results are listed in the table below. The
 netlists are those in ``build/`` at the time of the runs. The placed ones
 and the tile's netlist after global routing (``8_grt``, 1201 clock-tree
-buffers joined) come from flow runs that have no run record yet. The final
-netlists are those of run R23 (top) and run R22 (tile), the signed-off
-levels. Each simulation of a synthesized, placed or global-routed netlist
-took about 40 s on one core.
+buffers joined) come from flow runs that have no run record yet. Those
+runs ended with phase 5, since phase 6 and its bad input were added for
+run R24, whose final netlists give the last two rows (``make signoff``).
+Each simulation of a synthesized, placed or global-routed netlist took
+about 40 s on one core.
 
 =============================================================================  =======  =======  ======  ===============
 Command                                                                        Top      Tile     Result  Edges checked
@@ -555,8 +556,8 @@ Command                                                                        T
 ``make xprop XPROP_TOP=build/vsp_top/6_place.v XPROP_TILE_STAGE=8_grt``        6_place  8_grt    Pass    4300, no error
 ``make xprop-cases``                                                           1_synth  1_synth  Pass    3 of 3 rejected
 ``make xprop-cases XPROP_TOP=build/vsp_top/6_place.v XPROP_TILE_STAGE=8_grt``  6_place  8_grt    Pass    3 of 3 rejected
-``make xprop XPROP_STAGE=final``                                               final    final    Pass    4300, no error
-``make xprop-cases XPROP_STAGE=final``                                         final    final    Pass    3 of 3 rejected
+``make xprop XPROP_STAGE=final``                                               final    final    Pass    4662, no error
+``make xprop-cases XPROP_STAGE=final``                                         final    final    Pass    4 of 4 rejected
 =============================================================================  =======  =======  ======  ===============
 
 Only one vertex runs, and its program is a single MOV, so the arithmetic,
@@ -1037,3 +1038,29 @@ router markers.
    VSS  tile's own drop            4.48 mV   0.37 %
    VSS  at the tile's cells       12.18 mV   1.01 %  limit 3.0 %
    verdict: PASS
+
+9.9 Results on the final databases of run R24
+---------------------------------------------
+
+The checks were run by ``make signoff`` on both levels' final databases of
+run R24, with their extracted parasitics. The flat timing is listed in the
+table below, in ns.
+
+=======  ======  =========  =========  ========  ========  ===========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Largest skew
+=======  ======  =========  =========  ========  ========  ===========
+func     slow    0.136      0.000      0.090     0.000     0.455
+func     fast    1.408      0.000      0.023     0.000     0.233
+shift    slow    0.322      0.000      0.090     0.000     0.264
+shift    fast    4.920      0.000      0.023     0.000     0.152
+capture  slow    0.322      0.000      0.090     0.000     0.264
+capture  fast    4.920      0.000      0.023     0.000     0.152
+=======  ======  =========  =========  ========  ========  ===========
+
+Flat timing fails on the skew at slow in func mode alone: 0.455 ns from
+``u_core_reset.u_sync.sync_out_reg`` to ``u_tile2/u_vec.n_valid_reg``,
+against 0.300 ns. The supply drop (estimate, 10% activity) is 1.65% on VDD
+and 1.34% on VSS at the tile's cells against 3.0%. Scan shift passes on all
+22 chains, and the floorplan and slice checks pass at both levels, with
+the utilization of each level open (tile 51.7% and top 45.4% on the final
+databases, fill left out).

@@ -176,6 +176,22 @@ R23   ``vsp_top``, 21a56aa           ECO and    0.043     0.000     0.034      -
                                      final
 R23   ``vsp_top``, 218db89, ECO      ECO and    0.057     0.000     0.032      --                 0       287,642
       delays early registers         final
+R24   ``vsp_tile``, e685893, empty   global     -0.312    -3.789    0.050      0                  --      --
+      build folder                   route
+R24   ``vsp_tile``, e685893          ECO and    0.256     0.000     0.016      --                 0       712,714
+                                     final
+R24   ``vsp_top``, d5df1b7, RTL      global     -0.611    -37.820   0.050      0                  --      --
+      repairs                        route
+R24   ``vsp_top``, d5df1b7           ECO and    -0.338    -0.601    0.013      --                 0       --
+                                     final
+R24   ``vsp_top``, 421fe4b, ready    clock      0.047     0.000     0.028      --                 --      --
+      mux, ECO buffering             tree
+R24   ``vsp_top``, 421fe4b           global     0.001     0.000     0.050      0                  --      --
+                                     route
+R24   ``vsp_top``, 421fe4b           detailed   --        --        --         --                 0       --
+                                     route
+R24   ``vsp_top``, 421fe4b           ECO and    0.136     0.000     0.023      --                 0       281,796
+                                     final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -209,4 +225,5 @@ R20  ``r20_clean_checkout_band.rst``
 R21  ``r21_make_signoff.rst``
 R22  ``r22_taller_tile.rst``
 R23  ``r23_taller_spine.rst``
+R24  ``r24_rtl_repairs.rst``
 ===  ============================================
