@@ -78,6 +78,8 @@ later RTL change left the tile's synthesized netlist byte-identical, so
 ``make signoff THREADS=10 ROUTE_THREADS=10 SIGNOFF_JOBS=4
 SIGNOFF_TILE_ARGS=--record SIGNOFF_TOP_ARGS=--record`` in the same build
 folder, from 00:49. The tile's sign-off ran beside the top's flow.
+Commits 6252940 and fd153c8 landed while the run went on, so its
+four-state steps read the test-mode phase and its bad input (section 5).
 
 Tile sign-off (00:49 to 01:20): SIGNOFF PASS, 27 checks. Setup +0.262 ns,
 hold +0.015 ns, mutants 30 of 30 and 16 of 20, coverage 100% and 100%, drop
