@@ -147,7 +147,7 @@ Open (each miss stands in `signoff/pending` with its figure):
   die taller than its 1,330 um (floorplan document, section 2.1).
 
 CI (`bash .ci/run`) passed on a clean clone of commit 11503a3 with an empty
-HOME, in about 12 minutes; the commit after it changes only text.
+HOME, in under eight minutes; later commits change only text.
 
 ## Use
 
