@@ -26,7 +26,7 @@ TILE_VIEWS := $(BUILD)/vsp_tile/vsp_tile.lef \
               $(BUILD)/vsp_tile/vsp_tile_typ.lib \
               $(BUILD)/vsp_tile/vsp_tile_fast.lib
 
-.PHONY: all tile top clean-tile clean-top check check-settings check-cases ci-tile FORCE
+.PHONY: all tile top clean-tile clean-top check check-settings check-cases check-antenna-cases ci-tile FORCE
 .DELETE_ON_ERROR:
 
 all: top
@@ -193,7 +193,7 @@ $(BUILD)/vsp_top/vsp_top_%.lib: $(BUILD)/vsp_top/views.sum
 # -----------------------------------------------------------------------------
 CHECK := $(OPENROAD) -no_init -no_splash -threads 1 -exit
 
-check: check-settings check-cases
+check: check-settings check-cases check-antenna-cases
 
 check-settings:
 	DESIGN=vsp_tile $(CHECK) scripts/check_floorplan.tcl
@@ -212,6 +212,22 @@ check-cases:
 	    { tail -5 <<<"$$output"; echo "$$case: failed without a FAIL line"; exit 1; }; \
 	  echo "$$case: rejected: $${failure#FAIL }"; \
 	done
+
+# The antenna check on the GDS must find the inverter whose long Metal2 wire
+# reaches a diode only through Metal3.
+ANTENNA_CASES := $(BUILD)/ci/antenna
+PYTHON_EXE    ?= python3
+
+check-antenna-cases:
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) tests/cases/vsp_top.antenna_long_wire.py $(ANTENNA_CASES)/vsp_top.antenna_long_wire.gds
+	@if $(PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_CASES)/vsp_top.antenna_long_wire.gds --top vsp_top \
+	  --threads 2 --out $(ANTENNA_CASES)/vsp_top.antenna_long_wire >$(ANTENNA_CASES)/vsp_top.antenna_long_wire.log 2>&1; then \
+	  echo "vsp_top.antenna_long_wire: passed the check"; exit 1; \
+	elif grep -q "^marker   Ant.b_Metal2 .* ratio 37[0-9]" $(ANTENNA_CASES)/vsp_top.antenna_long_wire/report.txt; then \
+	  echo "vsp_top.antenna_long_wire: rejected"; \
+	else tail -5 $(ANTENNA_CASES)/vsp_top.antenna_long_wire.log; \
+	  echo "vsp_top.antenna_long_wire: failed for another reason"; exit 1; fi
 
 # Database cases: each bad input, read with the tile's placed database, must
 # fail with the failure given for it. PENDING points the check at another
@@ -327,15 +343,16 @@ OWN_CASES := $(OWN_DIR)/cases
 OWN_SCAN  := --top-netlist $(OWN_TOP_V) --top-chains $(BUILD)/vsp_top/reports/scan_chains.txt \
              --tile-chains $(BUILD)/vsp_tile/reports/scan_chains.txt
 
-.PHONY: own-checks own-cases own-parasitics own-flat-sta own-ir-drop own-scan-shift own-floorplan
+.PHONY: own-checks own-cases own-parasitics own-flat-sta own-ir-drop own-scan-shift own-floorplan own-antenna
 
 # Every check runs even when an earlier one fails.
 own-checks:
 	@status=0; \
-	for check in own-flat-sta own-ir-drop own-scan-shift own-floorplan; do \
+	for check in own-flat-sta own-ir-drop own-scan-shift own-floorplan own-antenna; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	grep -H "^verdict" $(OWN_DIR)/flat_sta/*.txt $(OWN_DIR)/ir_drop/*.txt $(OWN_DIR)/scan_shift/report.txt; \
+	grep -H "^verdict" $(OWN_DIR)/flat_sta/*.txt $(OWN_DIR)/ir_drop/*.txt $(OWN_DIR)/scan_shift/report.txt \
+	  $(OWN_DIR)/antenna/report.txt; \
 	cat $(OWN_DIR)/floorplan.txt; \
 	exit $$status
 
@@ -404,6 +421,15 @@ own-floorplan:
 	done; \
 	cat $(OWN_DIR)/floorplan.txt; \
 	exit $$status
+
+# Antenna ratios on the top's GDS, with the tiles and SRAMs inside it. The
+# kit's deck takes about half an hour on it.
+OWN_TOP_GDS     ?= $(BUILD)/vsp_top/final.gds
+ANTENNA_THREADS ?= 4
+
+own-antenna:
+	$(PYTHON) scripts/antenna_gds.py --gds $(OWN_TOP_GDS) --top vsp_top --threads $(ANTENNA_THREADS) \
+	  --out $(OWN_DIR)/antenna
 
 # Each bad input must make its check fail, and with the failure that the
 # check gives for it. A case that cannot be applied fails the target.
