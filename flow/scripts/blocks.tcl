@@ -311,26 +311,30 @@ proc attach_macro_clocks {detached fanout_limit} {
 # Antenna diodes
 # -----------------------------------------------------------------------------
 
-# The blocks' abstracts carry no antenna values, so a diode goes beside each
-# block input and beside each gate that a block drives.
+# The GDS counts the metal and gates inside the blocks and SRAMs, which
+# check_antennas does not see. A diode goes beside each input of a block or
+# SRAM and beside each gate that a block drives. An SRAM input tied by a tie
+# cell gets none, since the tie's own diffusion joins it on Metal1.
 proc place_block_diodes {diode} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode]
   set count 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK" || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
       continue
     }
+    set sram [string match RM_IHPSG13_* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
       set targets {}
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && !($sram && [tied_net $net])} {
         set box [$iterm getBBox]
-        lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
-      } elseif {[$iterm isOutputSignal]} {
+        set y [expr {$sram ? [$box yMin] - [$master getHeight] : [$box yMax]}]
+        lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+      } elseif {[$iterm isOutputSignal] && !$sram} {
         foreach load [$net getITerms] {
           if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
             lappend targets [[$load getInst] getLocation]
@@ -346,6 +350,16 @@ proc place_block_diodes {diode} {
       }
     }
   }
-  puts "antennas: $count diodes beside the blocks' pins"
+  puts "antennas: $count diodes beside the blocks' and SRAMs' pins"
   return $count
 }
+
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
