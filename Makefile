@@ -97,7 +97,7 @@ $$($(1)_DIR)/9_route.odb: $$($(1)_DIR)/9_route.sum
 $$($(1)_DIR)/10_eco.sum: $$($(1)_DIR)/9_route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/closure.tcl $$($(1)_COMMON) FORCE
 	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) "flow/$(1).tcl:Synthesis,Floorplan,Clock tree,Routing,ECO"
 $$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/10_eco.sum
-	$$(call run_stage,$(1),eco,10_eco,THREADS=$(ROUTE_THREADS))
+	$$(call run_stage,$(1),eco,10_eco,THREADS=$(ROUTE_THREADS))$$($(1)_ECO_HOLD)
 
 $$($(1)_DIR)/final.sum: $$($(1)_DIR)/10_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/closure.tcl $$($(1)_COMMON) FORCE
 	@$(SCRIPTS)/stamp.sh $$@ $$(filter-out FORCE,$$^) "flow/$(1).tcl:Floorplan,Clock tree,Finishing"
@@ -141,7 +141,10 @@ $(eval $(call level,vsp_top,top,$(TILE_VIEWS),$(TOP_LAYOUTS)))
 $(vsp_top_DIR)/6_place.sum: $(SCRIPTS)/crossings.tcl
 $(vsp_top_DIR)/7_cts.sum:   $(SCRIPTS)/crossings.tcl $(SCRIPTS)/blocks.tcl
 $(vsp_top_DIR)/8_grt.sum:   $(SCRIPTS)/crossings.tcl $(SCRIPTS)/blocks.tcl
-$(vsp_top_DIR)/10_eco.sum:  $(SCRIPTS)/blocks.tcl $(SCRIPTS)/boundary.tcl
+$(vsp_top_DIR)/10_eco.sum:  $(SCRIPTS)/blocks.tcl $(SCRIPTS)/boundary.tcl $(SCRIPTS)/eco_hold.tcl
+
+# The top's ECO ends with a hold round on its own extraction.
+vsp_top_ECO_HOLD = && $(call run_stage,vsp_top,eco_hold,10_eco_hold,THREADS=$(ROUTE_THREADS))
 
 top: top-place
 
