@@ -384,6 +384,14 @@ that kept markers, the ECO's detailed route ends at its fifth iteration and
 makes no antenna round. With nothing to repair the stage passes the routed
 database on unchanged.
 
+At the top the ECO stage ends with a hold round. The ECO's detailed route
+and antenna rounds can lay nets that the repair left alone again, so their
+timing changes after the repair. The ECO's database is therefore extracted
+once more, and if an endpoint misses hold at either corner, hold is repaired
+with delay buffers to the usual margin, and only the nets of new or resized
+cells are routed again. In run R25 the round added 2 buffers and routed 4
+nets, and hold at the fast corner went from -0.033 to +0.050 ns.
+
 These rules come from the top's routed database (run R13), on which the
 ECO stopped or went wrong five times: the repair's buffering, buffer
 removal and gate cloning stopped on guides that predate the route's
@@ -782,10 +790,14 @@ Metal4      Vertical    0.10                     0.00
 Metal5      Horizontal  0.10                     0.00
 ==========  ==========  =======================  ===========================
 
-The tile's abstract carries no antenna values, so an ``sg13g2_antennanp``
-diode is placed beside each tile input and beside each gate that a tile
-drives before the global route, 1,593 in all. Antennas are then repaired as
-in the tile (section 2.7), and only the plain fill cells fill the rows.
+The metal and gates inside the tiles and SRAMs count in the GDS, but the
+tile's abstract and the SRAMs' views do not show them to the flow's antenna
+check. An ``sg13g2_antennanp`` diode is therefore placed before the global
+route beside each tile input, beside each gate that a tile drives and
+beside each SRAM input, 2,380 in all (run R25). An SRAM input that a tie cell drives
+gets none, since the tie cell's own diffusion (0.30 or 0.39 um2) lies on
+the same short net. Antennas are then repaired as in the tile (section 2.7), and only
+the plain fill cells fill the rows.
 
 The global route repairs in two rounds, as the tile does, and each round
 repairs slew and capacitance (with a fifth of each limit to spare) before

@@ -621,8 +621,9 @@ They are run by:
    ``make own-checks``
 
 which runs the flat timing, the supply drop across the levels and the scan
-shift of sections 9.1 to 9.3, and then the floorplan and slice checks on the
-databases of both levels. Every check runs even when an earlier one fails,
+shift of sections 9.1 to 9.3, the floorplan and slice checks on the
+databases of both levels, and the antenna check on the top's GDS (section
+9.4). Every check runs even when an earlier one fails,
 and each writes its report under ``build/own-checks/``. ``OWN_STAGE`` chooses
 the databases and netlists of both levels (``final`` by default),
 ``OWN_TILE_STAGE`` and ``OWN_TOP_STAGE`` those of one level, and
@@ -740,7 +741,29 @@ file, and when the compilation fails or the simulation does not end within
 an hour. For a failing chain the report also gives the length at which the
 pattern does show, if any.
 
-9.4 Bad inputs
+9.4 Antennas on the GDS
+-----------------------
+
+``scripts/antenna_gds.py`` runs the kit's antenna deck on the top's final
+GDS, in which the tiles' cells and the SRAMs' layouts lie. Sign-off's
+antenna check reads the routed database, whose abstracts of the tile and
+the SRAMs hold neither their metal nor their gates. The kit's deck lets any
+diffusion on a net protect every gate of the net, even where only a higher
+metal joins the two, so the script runs a copy of it, written at run time
+into its output folder, in which a diode or driver protects a gate only
+from the layer that joins them. A layer's ratio of metal to gate area then
+counts until a diode is joined, and the sum from Metal1 up is held against
+200 (rule Ant.b). Each of the copy's four edits must match the kit's deck
+exactly once, or the check cannot run.
+
+The check fails on any marker of the deck's 31 rules, and cannot run when
+KLayout is missing or exits with an error, runs past 90 minutes, stops
+before its last rule, or writes a report that lacks a rule or holds a value
+that the script cannot read. It is run by ``make own-antenna`` with four
+threads. Each marker is reported with its rule, the cell that holds the
+gate, the gate's corners in that cell and the ratio.
+
+9.5 Bad inputs
 --------------
 
 The bad inputs are listed in the table below. Each name begins with the
@@ -760,9 +783,17 @@ Case                               Check        Bad input and expected failure
 ``vsp_tile.scan_swap.py``          Scan shift   The scan inputs of the 1000th and 3000th scan
                                                 flip-flop of the tile's netlist swapped. Wrong
                                                 bits on the chains concerned
+``vsp_top.antenna_long_wire.py``   Antennas     A GDS written at run time: an inverter whose
+                                                input carries 300 um of Metal2 and reaches a
+                                                diode only through Metal3. Ant.b markers from
+                                                Metal2 up, ratio 372.6. The kit's deck as
+                                                installed finds nothing in it
 =================================  ===========  ===================================================
 
-9.5 Results
+The antenna case runs in ``make check``, and so in CI, since it needs no
+database.
+
+9.6 Results
 -----------
 
 No final database existed at the time of these runs, so none of the figures
@@ -849,7 +880,7 @@ database from the clock tree on, although the scan shift finds the chains
 whole up to the top's ports. The check needs to follow the delay cells as
 well.
 
-``make own-cases`` rejected all four bad inputs of section 9.4, each with
+``make own-cases`` rejected all four bad inputs of section 9.5, each with
 the failure expected of it, with the tile's ``8_grt`` database and the top's
 placed database of about 07:37 UTC (``OWN_TOP_STAGE=6_place``), and again
 with the top's ``7_cts`` database. With the swapped scan inputs, every
@@ -863,7 +894,7 @@ Not run: any check on final databases, which do not exist yet, and so on
 extracted parasitics. The drop was not computed with the workload's
 activity, and flat timing was not run at the typical corner.
 
-9.6 Results on the global-routed databases
+9.7 Results on the global-routed databases
 ------------------------------------------
 
 The checks were run again on the global-routed databases of runs R10 (tile,
@@ -873,7 +904,7 @@ since neither level is routed. The command was:
 
    ``make BUILD=<R11 build> OWN_STAGE=8_grt OWN_TILE_ODB=<R10 8_grt.odb> OWN_TILE_V=<R10 8_grt.v> own-flat-sta own-ir-drop own-scan-shift``
 
-Two faults found in section 9.5 were mended before this run. The floorplan
+Two faults found in section 9.6 were mended before this run. The floorplan
 check now follows scan paths through the delay cells that hold repair adds,
 and fails on an empty chain once any chain is stitched. The buffers that
 lead nets through the gaps of the macro rows now leave each port on a net
@@ -936,7 +967,7 @@ Not run on these databases: ``make own-cases`` and the four-state
 simulation, which section 7 ran on the tile's global-routed netlist of run
 R8.
 
-9.7 Results on the top's final database
+9.8 Results on the top's final database
 ---------------------------------------
 
 The checks were run on the top's final database of run R13 (routed,
@@ -985,7 +1016,7 @@ estimate at 10% input activity on its global-routed database.
    VSS  at the tile's cells       18.15 mV   1.51 %  limit 3.0 %
    verdict: PASS
 
-9.8 Results on the final databases of run R14
+9.9 Results on the final databases of run R14
 ---------------------------------------------
 
 The checks were started on the final databases of both levels of run R14
@@ -1039,8 +1070,8 @@ router markers.
    VSS  at the tile's cells       12.18 mV   1.01 %  limit 3.0 %
    verdict: PASS
 
-9.9 Results on the final databases of run R24
----------------------------------------------
+9.10 Results on the final databases of run R24
+----------------------------------------------
 
 The checks were run by ``make signoff`` on both levels' final databases of
 run R24, with their extracted parasitics. The flat timing is listed in the
@@ -1064,3 +1095,49 @@ and 1.34% on VSS at the tile's cells against 3.0%. Scan shift passes on all
 22 chains, and the floorplan and slice checks pass at both levels, with
 the utilization of each level open (tile 51.7% and top 45.4% on the final
 databases, fill left out).
+
+9.11 Results on the final databases of run R25
+----------------------------------------------
+
+The checks were run on both levels' final databases of run R25, with their
+extracted parasitics, by the targets named in the run's record. The flat
+timing is listed in the table below, in ns.
+
+=======  ======  =========  =========  ========  ========  ===========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Largest skew
+=======  ======  =========  =========  ========  ========  ===========
+func     slow    0.139      0.000      0.119     0.000     0.392
+func     fast    1.412      0.000      0.045     0.000     0.193
+shift    slow    0.183      0.000      0.119     0.000     0.241
+shift    fast    4.885      0.000      0.045     0.000     0.139
+capture  slow    0.183      0.000      0.119     0.000     0.241
+capture  fast    4.885      0.000      0.045     0.000     0.139
+=======  ======  =========  =========  ========  ========  ===========
+
+Flat timing fails on the skew at slow in func mode alone: 0.392 ns from
+``u_core_reset.u_sync.sync_out_reg`` to ``u_tile2/u_vec.n_valid_reg``,
+against 0.300 ns. The supply drop (estimate, 10% activity) is 1.65% on VDD
+and 1.34% on VSS at the tile's cells against 3.0%. Scan shift passes on all
+22 chains, and the floorplan and slice checks pass at both levels, with
+the utilization of each level open (tile 51.7% and top 45.6% on the final
+databases, fill left out).
+
+The antenna check on the top's GDS (61 minutes with six threads) fails on
+four gates, each reported once for every layer from the first that breaks
+the limit, 40 markers in all. They are listed in the table below.
+
+=================================================  ============  ======
+Gate                                               First layer   Ratio
+=================================================  ============  ======
+``u_tile2/hold23199``, on a tile input             Metal2        511.2
+``hold13589``, ``u_drain.u_buffer_low.wdata[36]``  Metal3        203.4
+``place10264``, ``load_data[87]``                  Metal3        200.4
+``_09306_``, ``preload_data[77]``                  Metal4        200.4
+=================================================  ============  ======
+
+The first is on the tile input ``fetch_data[64]``, whose top-level net
+(``fetch_data[192]``) runs 254 um up Metal2 from
+the pin, while the pin's diode joins the net through a 3.4 um jog on
+Metal3, so no diode protects the gate on Metal2. No SRAM input is over the
+limit. The same four gates were found on the GDS before the top's hold
+round. Every bad input of sections 9.5 and 7.4 was rejected.

@@ -192,6 +192,16 @@ R24   ``vsp_top``, 421fe4b           detailed   --        --        --         -
                                      route
 R24   ``vsp_top``, 421fe4b           ECO and    0.136     0.000     0.023      --                 0       281,796
                                      final
+R25   ``vsp_tile``, 21c3350, empty   global     -0.312    -3.789    0.050      0                  --      --
+      build folder                   route
+R25   ``vsp_tile``, 21c3350          ECO and    0.256     0.000     0.016      --                 0       712,742
+                                     final
+R25   ``vsp_top``, 21c3350, SRAM     global     0.002     0.000     0.050      0                  --      --
+      input diodes                   route
+R25   ``vsp_top``, 21c3350           ECO and    0.115     0.000     -0.033     --                 0       --
+                                     final
+R25   ``vsp_top``, 2054ba4, hold     ECO and    0.115     0.000     0.050      --                 0       285,926
+      round after the ECO            final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -226,4 +236,5 @@ R21  ``r21_make_signoff.rst``
 R22  ``r22_taller_tile.rst``
 R23  ``r23_taller_spine.rst``
 R24  ``r24_rtl_repairs.rst``
+R25  ``r25_antenna_diodes.rst``
 ===  ============================================

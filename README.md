@@ -10,19 +10,20 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top GDS, run R24](runs/images/vsp_top_final.png)
+![Top GDS, run R25](runs/images/vsp_top_final.png)
 
-![Tile GDS, run R24 (as R22)](runs/images/vsp_tile_final.png)
+![Tile GDS, run R25 (as R22)](runs/images/vsp_tile_final.png)
 
 The design is **not signed off**. Both levels are built to GDS and hand-off
-views from RTL at commit 421fe4b (run R24, record
-`runs/r24_rtl_repairs.rst`), and `signoff run` reads SIGNOFF PASS for the
+views from RTL at commit 421fe4b (run R25, record
+`runs/r25_antenna_diodes.rst`), and `signoff run` reads SIGNOFF PASS for the
 tile and SIGNOFF OPEN for the top, whose only misses are two gate-level
 runs that stand in `signoff/pending` as faults of the command's
-gate-level model. Four rows stand in `signoff/pending` in all: flat timing
-across the levels (an own script), the starting utilization at both levels
-(floorplan check), and those two gate-level runs. No single `make signoff`
-run has passed at every level with the own scripts.
+gate-level model. Six rows stand in `signoff/pending` in all: flat timing
+across the levels and the antenna ratios on the top's GDS (own scripts),
+the starting utilization at both levels (floorplan check), and those two
+gate-level runs. No single `make signoff` run has passed at every level
+with the own scripts.
 
 ## RTL freeze
 
@@ -38,41 +39,43 @@ a reason from a report, a review finding or a failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. Every figure marked R24 comes from one build
+table is `runs/runs.rst`. Every figure marked R25 comes from one build
 folder that started empty: the tile from `make tile THREADS=10
-ROUTE_THREADS=10` at commit e685893, which repeated R22's figures, and the
-top, both sign-off runs and the own scripts from `make signoff THREADS=10
-ROUTE_THREADS=10 SIGNOFF_JOBS=4` with `--record` for both levels at commit
-421fe4b (its four-state steps read the test-mode phase and bad input of
-commit fd153c8, which landed while the run went on), with the top's `signoff run --record` repeated at commit
-fc40fea after the tile's run had ended. CI (`bash .ci/run`) is run on
-a clean clone before each landing; its last result is given at the end of
-the Status section.
+ROUTE_THREADS=10` at commit 21c3350, which repeated R22's figures, then
+`make signoff THREADS=10 ROUTE_THREADS=10 SIGNOFF_JOBS=4` with `--record`
+for both levels, which gave the tile's sign-off and the top's flow to its
+ECO. The top's hold round (commit 2054ba4) was run on that ECO database,
+and the top was finished with `make top-gds top-views`, signed off with
+`make signoff-top-run SIGNOFF_TOP_ARGS=--record`, and checked with the own
+scripts (`make own-antenna`, `own-scan-shift`, `own-floorplan`,
+`own-cases`, `xprop`, `xprop-cases`; flat timing and drop from `make
+own-checks`). CI (`bash .ci/run`) is run on a clean clone before each
+landing; its last result is given at the end of the Status section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | R24 |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R24 |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R24 |
-| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.312 ns (TNS -3.789, 22 endpoints), hold met | R24 (as R22), open |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.001 ns, no failing endpoint, hold met | R24 |
-| Global route overflow | none | 0 at both levels | R24 |
-| Tile detailed route | no marker | 0 markers after the first pass's iteration 7, one antenna round, none left; the ECO's route 0 markers | R24 (as R22) |
-| Top detailed route | no marker | 0 markers after iteration 7 of the first pass; two antenna rounds (153 and 13 nets), none left; the ECO's route 0 markers | R24 |
-| Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R24 |
-| Top slack, extracted at maximum RC | no negative slack | setup +0.136 ns (flow), +0.140 ns (sign-off, func slow); hold +0.023 ns at fast (flow), +0.031 ns (sign-off) | R24 |
-| Top and tile registers clocked together | within 300 ps | flat timing of both levels: largest skew across the levels 0.455 ns at slow (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`), 0.233 ns at fast; sign-off's port skew of the top's registers 0.401 ns against its 0.5 | R24, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | sign-off: tile 0.058%, top 0.172%, over their pins; own estimate at 10% activity: tile 0.82% VDD, 0.70% VSS, top 0.83% VDD, 0.64% VSS, and 1.65% VDD, 1.34% VSS at the tile's cells | R24 (own figures are estimates) |
-| DRC, LVS | clean | clean at both levels: the tile with the kit's main and extra rules, the top without the extra rules (over 10,000 cells), density not checked at either | R24 |
-| Antennas | clean | none at both levels (the tile's inputs not checked at the top, for want of antenna values in its abstract; diodes stand beside them) | R24 |
-| Netlist against RTL | equal | passes at both levels | R24 |
-| Registers per tile (`NUM_REGS`) | 12 planned, 8 to 16 accepted | 8 built | R24 |
-| Tile size | about 18,000 cells (estimate) | 38,667 logic cells (49,048 with synthesis buffers), 48,208 placed at the end | R24 |
-| Top's own size | about 11,000 cells (estimate) | 15,754 cells at global route | R24 |
-| Utilization, tile | 58% start | 46.9% placed, 51.6% at global route | R24, open |
-| Utilization, top | 52% start | 43.5% placed, 45.3% at global route, counted outside the tile row | R24, open |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R25 |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R25 |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R25 |
+| Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.312 ns (TNS -3.789, 22 endpoints), hold met | R25 (as R22), open |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns, no failing endpoint, hold met | R25 |
+| Global route overflow | none | 0 at both levels | R25 |
+| Tile detailed route | no marker | 0 markers after the first pass's iteration 7, one antenna round, none left; the ECO's route 0 markers | R25 (as R22) |
+| Top detailed route | no marker | 0 markers after the first pass; two antenna rounds, none left; the ECO's route and its hold round's route 0 markers | R25 |
+| Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R25 |
+| Top slack, extracted at maximum RC | no negative slack | setup +0.115 ns (flow), +0.115 ns (sign-off, func slow); hold +0.050 ns at fast (flow), +0.057 ns (sign-off) | R25 |
+| Top and tile registers clocked together | within 300 ps | flat timing of both levels: largest skew across the levels 0.392 ns at slow (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`), 0.193 ns at fast; sign-off's port skew of the top's registers 0.423 ns against its 0.5 | R25, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | sign-off: tile 0.058%, top 0.172%, over their pins; own estimate at 10% activity: tile 0.82% VDD, 0.70% VSS, top 0.83% VDD, 0.64% VSS, and 1.65% VDD, 1.34% VSS at the tile's cells | R25 (own figures are estimates) |
+| DRC, LVS | clean | clean at both levels: the tile with the kit's main and extra rules, the top without the extra rules (over 10,000 cells), density not checked at either | R25 |
+| Antennas | clean | sign-off's check on the databases: none at either level (it does not see inside the tile or the SRAMs). Own check on the top's GDS, with the tiles and SRAMs inside: 4 gates over the limit of 200, none of them at an SRAM input: a gate inside u_tile2 on the tile input `fetch_data[64]` at 511.2 (its top-level route runs 254 um up Metal2 from the pin, and the pin's diode joins it only through Metal3), and three top-level gates at 200.4 to 203.4 | R25, open |
+| Netlist against RTL | equal | passes at both levels | R25 |
+| Registers per tile (`NUM_REGS`) | 12 planned, 8 to 16 accepted | 8 built | R25 |
+| Tile size | about 18,000 cells (estimate) | 38,667 logic cells (49,048 with synthesis buffers), 48,208 placed at the end | R25 |
+| Top's own size | about 11,000 cells (estimate) | 16,564 cells at global route, 2,380 of them antenna diodes | R25 |
+| Utilization, tile | 58% start | 46.9% placed, 51.6% at global route | R25, open |
+| Utilization, top | 52% start | 43.5% placed, 45.4% at global route, counted outside the tile row | R25, open |
 | Channels between tiles | at most 30 um | 29.76 um | R16 |
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
@@ -80,14 +83,14 @@ fast one by 0.88, as sign-off times them at maximum and minimum RC.
 
 ## Die outline
 
-The outline below is the one that R24's utilizations give. Both levels
+The outline below is the one that R25's utilizations give. Both levels
 passed sign-off's layout checks on it; the locked limits are not changed
 here.
 
 | Level | Width (um) | Height (um) | Utilization |
 |---|---|---|---|
 | `vsp_tile` | 820.32 | 1,693.44 | 46.9% placed, 51.6% at global route |
-| `vsp_top` | 3,370.56 | 2,492.62 | 43.5% placed, 45.3% at global route, counted outside the tile row |
+| `vsp_top` | 3,370.56 | 2,492.62 | 43.5% placed, 45.4% at global route, counted outside the tile row |
 
 ## Status
 
@@ -97,7 +100,7 @@ Closed:
 - RTL of every unit at full size, frozen (commit 421fe4b).
 - Reference model and self-checking testbench, all runs passing on the
   RTL, with 100% line and branch coverage at both levels.
-- The tile, signed off: R24's `signoff run` reads SIGNOFF PASS (27 checks
+- The tile, signed off: R25's `signoff run` reads SIGNOFF PASS (27 checks
   passed, among them slack in every mode and corner, routing, antenna,
   DRC, LVS, clocks, electrical, drop, equiv, rtl, gatesim, mutants and
   coverage). DRC ran the kit's main and extra rules; the density rules,
@@ -113,41 +116,53 @@ Closed:
   netlist, SPEF and SDC).
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every
-  chain, a four-state simulation in Icarus, and the floorplan and slice
-  checks (`make own-checks`, `make own-cases`, `make xprop`,
-  `make xprop-cases`). On R24's final databases the drop
+  chain, a four-state simulation in Icarus, the floorplan and slice
+  checks, and the antenna ratios on the top's GDS (`make own-checks`,
+  `make own-cases`, `make xprop`, `make xprop-cases`, and the antenna
+  case in `make check`). On R25's final databases the drop
   (own estimate, 1.65% at the tile's cells against 3.0%), scan shift (all
   22 chains), the four-state simulation (with its test-mode phase), and
   the floorplan and slice checks pass, the floorplan check with the two
   utilization rows open; every bad input is rejected (four own cases
   and four four-state cases in that run; the floorplan check's six
-  settings cases and three database cases in CI); flat timing fails on
-  skew (open, below).
+  settings cases, three database cases and the antenna case in CI); flat
+  timing fails on skew and the antenna check on four gates (open,
+  below).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- The top's sign-off reads SIGNOFF OPEN: 29 checks passed, among them slack in every mode and corner, clocks (port skew 0.401 ns, clock slew 91.0 ps), DRC, LVS, levels, drop, electrical, antenna, mutants and coverage, and gatesim open. The two open items
+- The top's sign-off reads SIGNOFF OPEN: 29 checks passed, among them slack in every mode and corner, clocks (port skew 0.423 ns, clock slew 96.8 ps), DRC, LVS, levels, drop, electrical, antenna, mutants and coverage, and gatesim open. The two open items
   are the gate-level runs of `core_reset`, in which the command's
   gate-level model holds the core reset low after `test_mode` rises with
   `rst_n` high, against the netlist's logic (rows starting with `tool:`).
   The own four-state run in Icarus stands in: it passes the same case on
-  R24's final netlists, and its bad input for it is rejected.
-- Flat timing across the levels (own script): register skew across the tile boundary 0.455 ns at slow against 0.300 in func mode (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`; 0.233 ns at fast). Setup (+0.136 ns at slow) and hold are met. The ECO balances each tile as one arrival, its view's mean insertion delay, while the tile's own registers spread round it.
+  R25's final netlists, and its bad input for it is rejected.
+- Antenna ratios on the top's GDS (own script, `make own-antenna`):
+  four gates break the limit of 200 on R25's GDS, where sign-off's check
+  and `check_antennas` find none. One lies inside `u_tile2` on the tile
+  input `fetch_data[64]` (511.2 from Metal2): the top's route runs 254 um
+  up Metal2 from the pin, and the diode beside the pin joins it only
+  through a 3.4 um jog on Metal3. The other three are top-level gates at
+  200.4 to 203.4. The SRAM inputs, which R24's GDS showed at 227 on
+  Metal3, now pass with a diode beside each.
+- Flat timing across the levels (own script): register skew across the tile boundary 0.392 ns at slow against 0.300 in func mode (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`; 0.193 ns at fast). Setup (+0.139 ns at slow) and hold are met. The ECO balances each tile as one arrival, its view's mean insertion delay, while the tile's own registers spread round it.
 - Starting utilization (floorplan check): the tile 46.9% placed against
   58%, made taller for Metal3 tracks after runs R19 to R21 kept 66 to 91
   route markers in column s at 57%; the top 43.5% placed against 52%, its
   spine made taller (257.04 um) after R22's detailed route stalled at 41
   markers there.
-- The top's sign-off run inside R24's `make signoff` failed LVS for want
-  of the tile's report (the tile's run had not ended) and was repeated on
-  its own; `make signoff` now starts the top's run after the tile's.
+- In R25's `make signoff` the top's first sign-off run failed hold
+  (-0.017 ns at an SRAM's data pin, after the ECO's route), and the
+  target was stopped; the top was finished after the new hold round and
+  signed off and checked by the separate targets named above.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows. The tile is also taller than the plan's 650 um, and the
   die taller than its 1,330 um (floorplan document, section 2.1).
 
-CI (`bash .ci/run`) passed on a clean clone of commit 11503a3 with an empty
-HOME, in under eight minutes; later commits change only text.
+CI (`bash .ci/run`) passed on a clean clone of commit 2054ba4 with an empty
+HOME, in 16 minutes beside the antenna check's run; later commits change
+only text.
 
 ## Use
 
@@ -157,17 +172,19 @@ The test command, which CI runs, is:
 
 It runs the functional sign-off groups (lock, design, bench, mutants,
 coverage) of both levels, the floorplan checks of the settings and their
-bad inputs, the tile through global placement with the floorplan and slice
+bad inputs, the antenna check's bad input, the tile through global placement with the floorplan and slice
 checks and the database's bad inputs, and early sign-off runs of both
 levels.
 
 Each stage saves a database under `build/<level>/` and is rebuilt when the
 content of its inputs changes. The stages are `tile-synth` to `tile-gds` and
 `top-synth` to `top-gds` (`-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`,
-`-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`), with `tile-views` and
+`-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`; the top's `-eco`
+ends with a hold round), with `tile-views` and
 `top-views` for the hand-off views. `make signoff` builds both levels to
 GDS with their views, runs `signoff run` on the tile beside the top's flow
-and then on the top, and then the own scripts; `SIGNOFF_TILE_ARGS` and
+and then on the top, and then the own scripts (the antenna check on the
+top's GDS, `make own-antenna`, takes about an hour with four threads); `SIGNOFF_TILE_ARGS` and
 `SIGNOFF_TOP_ARGS` pass extra arguments (such as `--record`). `THREADS`
 sets the thread count (4 by default) and `ROUTE_THREADS` that of detailed
 routing (8). `ROUTE_RESUME=1` lets the detailed-route stage take its first
