@@ -163,7 +163,7 @@ TILE_VIEW_STAGE ?= $(if $(wildcard $(BUILD)/vsp_tile/final.odb),final,6_place)
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)
 
-$(BUILD)/vsp_tile/views.sum: $(BUILD)/vsp_tile/$(TILE_VIEW_STAGE).odb $(SCRIPTS)/views.tcl $(vsp_tile_COMMON) FORCE
+$(BUILD)/vsp_tile/views.sum: $(BUILD)/vsp_tile/$(TILE_VIEW_STAGE).odb $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_antennas.py $(vsp_tile_COMMON) FORCE
 	@$(SCRIPTS)/stamp.sh $@ $(filter-out FORCE,$^) flow/vsp_tile.tcl:
 $(BUILD)/vsp_tile/vsp_tile.lef: $(BUILD)/vsp_tile/views.sum
 	$(call run_stage,vsp_tile,views,views_lef,CORNER=lef VIEW_STAGE=$(TILE_VIEW_STAGE))
@@ -183,7 +183,7 @@ TOP_VIEWS := $(BUILD)/vsp_top/vsp_top.lef \
 top-views: $(TOP_VIEWS) $(BUILD)/vsp_top/vsp_top.sdc $(BUILD)/vsp_top/final.gds $(BUILD)/vsp_top/final.v \
            $(BUILD)/vsp_top/final.spef $(BUILD)/vsp_top/final_slow.spef $(BUILD)/vsp_top/final_fast.spef
 
-$(BUILD)/vsp_top/views.sum: $(BUILD)/vsp_top/final.odb $(SCRIPTS)/views.tcl $(vsp_top_COMMON) FORCE
+$(BUILD)/vsp_top/views.sum: $(BUILD)/vsp_top/final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_antennas.py $(vsp_top_COMMON) FORCE
 	@$(SCRIPTS)/stamp.sh $@ $(filter-out FORCE,$^) "flow/vsp_top.tcl:Synthesis,Floorplan,Clock tree,Finishing"
 $(BUILD)/vsp_top/vsp_top.sdc: $(BUILD)/vsp_top/vsp_top_slow.lib
 $(BUILD)/vsp_top/vsp_top.lef: $(BUILD)/vsp_top/views.sum

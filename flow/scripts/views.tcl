@@ -44,6 +44,20 @@ if {$corner eq "lef"} {
   set file [open $out_dir/$design.lef w]
   puts -nonewline $file $text
   close $file
+
+  # Antenna values of each signal pin, for the checks and repairs above
+  set ::env(LEF_ANTENNA_DB) $out_dir/$stage.odb
+  set ::env(LEF_ANTENNA_LEF) $out_dir/$design.lef
+  set macros {}
+  foreach master $macro_masters {
+    lappend macros $kit_sram/lef/$master.lef
+  }
+  foreach {block lef} $block_views {
+    lappend macros $lef
+  }
+  set ::env(LEF_ANTENNA_MACROS) [join $macros]
+  exec [info nameofexecutable] -python -no_init -no_splash flow/scripts/lef_antennas.py \
+    >@ stdout 2>@ stderr
   exit
 }
 
