@@ -141,10 +141,14 @@ $(eval $(call level,vsp_top,top,$(TILE_VIEWS),$(TOP_LAYOUTS)))
 $(vsp_top_DIR)/6_place.sum: $(SCRIPTS)/crossings.tcl
 $(vsp_top_DIR)/7_cts.sum:   $(SCRIPTS)/crossings.tcl $(SCRIPTS)/blocks.tcl
 $(vsp_top_DIR)/8_grt.sum:   $(SCRIPTS)/crossings.tcl $(SCRIPTS)/blocks.tcl
-$(vsp_top_DIR)/10_eco.sum:  $(SCRIPTS)/blocks.tcl $(SCRIPTS)/boundary.tcl $(SCRIPTS)/eco_hold.tcl
+$(vsp_top_DIR)/10_eco.sum:  $(SCRIPTS)/blocks.tcl $(SCRIPTS)/boundary.tcl $(SCRIPTS)/eco_hold.tcl \
+                            $(SCRIPTS)/eco_antenna.tcl $(SCRIPTS)/eco_antenna_procs.tcl \
+                            $(SCRIPTS)/antenna_candidates.py $(SCRIPTS)/lef_antennas.py
 
-# The top's ECO ends with a hold round on its own extraction.
-vsp_top_ECO_HOLD = && $(call run_stage,vsp_top,eco_hold,10_eco_hold,THREADS=$(ROUTE_THREADS))
+# The top's ECO ends with diodes at the gates near the antenna limit, then a
+# hold round on its own extraction.
+vsp_top_ECO_HOLD = && $(call run_stage,vsp_top,eco_antenna,10_eco_antenna,THREADS=$(ROUTE_THREADS)) \
+                   && $(call run_stage,vsp_top,eco_hold,10_eco_hold,THREADS=$(ROUTE_THREADS))
 
 top: top-place
 
