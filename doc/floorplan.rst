@@ -384,13 +384,17 @@ that kept markers, the ECO's detailed route ends at its fifth iteration and
 makes no antenna round. With nothing to repair the stage passes the routed
 database on unchanged.
 
-At the top the ECO stage ends with a hold round. The ECO's detailed route
-and antenna rounds can lay nets that the repair left alone again, so their
-timing changes after the repair. The ECO's database is therefore extracted
-once more, and if an endpoint misses hold at either corner, hold is repaired
-with delay buffers to the usual margin, and only the nets of new or resized
-cells are routed again. In run R25 the round added 2 buffers and routed 4
-nets, and hold at the fast corner went from -0.033 to +0.050 ns.
+At the top the ECO stage ends with two rounds. The first puts a diode beside
+each gate that comes within 5% of the antenna limit (section 3.10), and
+routes the diodes' nets again. The second is a hold round. The ECO's
+detailed route and antenna rounds, and the first round's route, can lay
+nets that the repair left alone again, so their timing changes after the
+repair. The ECO's database is therefore extracted once more, and if an
+endpoint misses hold at either corner, hold is repaired with delay buffers
+to the usual margin, and only the nets of new or resized cells are routed
+again. In run R25 the hold round added 2 buffers and routed 4 nets, and
+hold at the fast corner went from -0.033 to +0.050 ns; in run R26 no
+endpoint missed hold (+0.021 ns at fast) and it changed nothing.
 
 These rules come from the top's routed database (run R13), on which the
 ECO stopped or went wrong five times: the repair's buffering, buffer
@@ -422,7 +426,14 @@ is lost. The stream also writes a picture of the routed layout.
 The abstract and the timing models for the top are written from the routed
 tile, on its extracted parasitics, with one corner loaded in each session.
 The abstract's obstruction on each of Metal1 to Metal4 covers the whole
-outline. The bounding box of the routed shapes, which the abstract writer
+outline. Each signal pin of the abstract carries antenna values, as the
+kit's SRAM abstracts do: the block's own wire and vias on the pin's net by
+layer (``ANTENNAPARTIALMETALAREA``) and, on an input, the smallest gate on
+that net (``ANTENNAGATEAREA``), since the block's route may join its other
+gates only on a higher metal. No pin carries a diffusion area, since a
+driver or diode inside may likewise join the pin only on a higher metal.
+The top's abstract is written the same way, with the tiles' and SRAMs' own
+metal added from their abstracts. The bounding box of the routed shapes, which the abstract writer
 gives, moved by 0.6 um between the clock-tree and the routed stage of run
 R14, and the top must be laid out on the abstract that it is signed off
 with.
@@ -790,14 +801,30 @@ Metal4      Vertical    0.10                     0.00
 Metal5      Horizontal  0.10                     0.00
 ==========  ==========  =======================  ===========================
 
-The metal and gates inside the tiles and SRAMs count in the GDS, but the
-tile's abstract and the SRAMs' views do not show them to the flow's antenna
-check. An ``sg13g2_antennanp`` diode is therefore placed before the global
-route beside each tile input, beside each gate that a tile drives and
-beside each SRAM input, 2,380 in all (run R25). An SRAM input that a tie cell drives
-gets none, since the tie cell's own diffusion (0.30 or 0.39 um2) lies on
-the same short net. Antennas are then repaired as in the tile (section 2.7), and only
-the plain fill cells fill the rows.
+The metal and gates inside the tiles and SRAMs count in the GDS. The
+abstracts give the flow's antenna check each input's gate, but the check
+does not count a pin's own metal, and the drivers inside a tile are not
+given at all. An ``sg13g2_antennanp`` diode is therefore placed before the
+global route beside each tile input, beside each gate that a tile drives
+and beside each SRAM input, 2,380 in all (runs R25 and R26). An SRAM input
+that a tie cell drives gets none, since the tie cell's own diffusion (0.30
+or 0.39 um2) lies on the same short net. Antennas are then repaired as in
+the tile (section 2.7), and only the plain fill cells fill the rows. Since
+the tile's abstract gives its inputs' gates, ``check_antennas`` sees a tile
+input whose diode joins the top's route only on a higher metal than the
+route's own. In run R26 the two antenna rounds after the detailed route
+found 118 and then 9 nets over the limit, of every kind, and left none.
+
+After the ECO, ``repair_antennas`` takes no margin, and gates just under
+the limit in ``check_antennas`` read up to 1.9% over it on the GDS
+(199.58 against 203.4 in run R25). The ECO stage therefore bounds each
+routed net's ratio by all its metal, with the tiles' and SRAMs' own metal
+from their abstracts, over its smallest gate
+(``flow/scripts/antenna_candidates.py``), runs ``check_antennas -verbose``
+on the nets whose bound reaches 95% of the limit, adds each macro pin's
+own metal to the ratio reported for it, and puts a diode beside each gate
+pin above 95% (``flow/scripts/eco_antenna.tcl``). In run R26 it checked
+4,353 nets, placed 26 diodes, and left no pin above 95%.
 
 The global route repairs in two rounds, as the tile does, and each round
 repairs slew and capacitance (with a fifth of each limit to spare) before

@@ -1141,3 +1141,40 @@ the pin, while the pin's diode joins the net through a 3.4 um jog on
 Metal3, so no diode protects the gate on Metal2. No SRAM input is over the
 limit. The same four gates were found on the GDS before the top's hold
 round. Every bad input of sections 9.5 and 7.4 was rejected.
+
+9.12 Results on the final databases of run R26
+----------------------------------------------
+
+Run R26 routed the top again on a tile abstract with antenna values and
+with diodes at the gates near the antenna limit; the tile's layout is
+R25's. The checks were run on both levels' final databases, with their
+extracted parasitics, by the targets named in the run's record. The flat
+timing is listed in the table below, in ns.
+
+=======  ======  =========  =========  ========  ========  ===========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Largest skew
+=======  ======  =========  =========  ========  ========  ===========
+func     slow    0.098      0.000      0.096     0.000     0.385
+func     fast    1.425      0.000      0.021     0.000     0.191
+shift    slow    0.646      0.000      0.096     0.000     0.229
+shift    fast    4.910      0.000      0.021     0.000     0.135
+capture  slow    0.646      0.000      0.096     0.000     0.229
+capture  fast    4.910      0.000      0.021     0.000     0.135
+=======  ======  =========  =========  ========  ========  ===========
+
+Flat timing fails on the skew at slow in func mode alone: 0.385 ns from
+``u_core_reset.u_sync.sync_out_reg`` to ``u_tile2/u_vec.n_valid_reg``,
+against 0.300 ns. The supply drop (estimate, 10% activity) is 1.65% on VDD
+and 1.34% on VSS at the tile's cells against 3.0%. Scan shift passes on all
+22 chains, and the floorplan and slice checks pass at both levels, with
+the utilization of each level open (tile 51.7% and top 45.6% on the final
+databases, fill left out).
+
+The antenna check on the top's GDS (66 minutes with six threads, beside
+the sign-off runs) read all 31 rules and found no marker: it passes. The
+tiles and SRAMs lie inside that GDS, so the gates on the tile inputs and
+SRAM inputs are among those it checked. The four own bad inputs of
+section 9.5 that need a database and the four four-state cases of section
+7.4 were rejected, and the four-state run passed on the final netlists;
+the antenna check's bad input runs in ``make check`` and was rejected in
+CI.

@@ -202,6 +202,10 @@ R25   ``vsp_top``, 21c3350           ECO and    0.115     0.000     -0.033     -
                                      final
 R25   ``vsp_top``, 2054ba4, hold     ECO and    0.115     0.000     0.050      --                 0       285,926
       round after the ECO            final
+R26   ``vsp_top``, ef460e4, tile     global     0.002     0.000     0.050      0                  --      --
+      abstract with antennas         route
+R26   ``vsp_top``, ef460e4, near-    ECO and    0.063     0.000     0.021      --                 0       286,131
+      limit diodes after the ECO     final
 ====  =============================  =========  ========  ========  =========  =================  ======  ==========
 
 2. Records
@@ -237,4 +241,5 @@ R22  ``r22_taller_tile.rst``
 R23  ``r23_taller_spine.rst``
 R24  ``r24_rtl_repairs.rst``
 R25  ``r25_antenna_diodes.rst``
+R26  ``r26_abstract_antennas.rst``
 ===  ============================================

@@ -10,20 +10,21 @@ a cycle that pairs a vec4 operation with a scalar function. The
 specification and the interface document, which gives the ports and
 registers, are in `doc/`.
 
-![Top GDS, run R25](runs/images/vsp_top_final.png)
+![Top GDS, run R26](runs/images/vsp_top_final.png)
 
 ![Tile GDS, run R25 (as R22)](runs/images/vsp_tile_final.png)
 
 The design is **not signed off**. Both levels are built to GDS and hand-off
-views from RTL at commit 421fe4b (run R25, record
-`runs/r25_antenna_diodes.rst`), and `signoff run` reads SIGNOFF PASS for the
+views from RTL at commit 421fe4b: the tile's layout in run R25 (record
+`runs/r25_antenna_diodes.rst`), the top's in run R26 (record
+`runs/r26_abstract_antennas.rst`). `signoff run` reads SIGNOFF PASS for the
 tile and SIGNOFF OPEN for the top, whose only misses are two gate-level
 runs that stand in `signoff/pending` as faults of the command's
-gate-level model. Six rows stand in `signoff/pending` in all: flat timing
-across the levels and the antenna ratios on the top's GDS (own scripts),
-the starting utilization at both levels (floorplan check), and those two
-gate-level runs. No single `make signoff` run has passed at every level
-with the own scripts.
+gate-level model. Five rows stand in `signoff/pending` in all: flat timing
+across the levels (own script), the starting utilization at both levels
+(floorplan check), and those two gate-level runs. The antenna check on the
+top's GDS, with the tiles and SRAMs inside, passes. No single `make
+signoff` run has passed at every level with the own scripts.
 
 ## RTL freeze
 
@@ -39,43 +40,45 @@ a reason from a report, a review finding or a failing test.
 
 The table below holds the targets against the measured results, with the
 run that gave each figure. The runs are described in `runs/`, and their
-table is `runs/runs.rst`. Every figure marked R25 comes from one build
-folder that started empty: the tile from `make tile THREADS=10
-ROUTE_THREADS=10` at commit 21c3350, which repeated R22's figures, then
-`make signoff THREADS=10 ROUTE_THREADS=10 SIGNOFF_JOBS=4` with `--record`
-for both levels, which gave the tile's sign-off and the top's flow to its
-ECO. The top's hold round (commit 2054ba4) was run on that ECO database,
-and the top was finished with `make top-gds top-views`, signed off with
-`make signoff-top-run SIGNOFF_TOP_ARGS=--record`, and checked with the own
-scripts (`make own-antenna`, `own-scan-shift`, `own-floorplan`,
-`own-cases`, `xprop`, `xprop-cases`; flat timing and drop from `make
-own-checks`). CI (`bash .ci/run`) is run on a clean clone before each
-landing; its last result is given at the end of the Status section.
+table is `runs/runs.rst`. Figures marked R25 and R26 come from one build
+folder that started empty in R25: the tile from `make tile THREADS=10
+ROUTE_THREADS=10` at commit 21c3350, which repeated R22's figures. In R26
+the tile's abstract was written again with antenna values (commit
+423d133), and the top was built again from its floorplan stage by `make
+top-gds top-views` on the content of commit ef460e4. Both levels were then
+signed off with `make signoff-tile-run` and `make signoff-top-run`, each
+with `--record`, and checked with the own scripts (`make own-antenna`,
+`own-flat-sta`, `own-ir-drop`, `own-scan-shift`, `own-floorplan`,
+`own-cases`, `xprop`, `xprop-cases`). The tile's database is R25's; its
+GDS was streamed again from it in R26, and its sign-off figures below are
+from R26's run on that GDS. CI (`bash .ci/run`) is run on a clean clone
+before each landing; its last result is given at the end of the Status
+section.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, reference program | at most 24 cycles a vertex | 20.36 | bench, `test=workload` |
 | Issue to dependent issue | at most 10 cycles | 6.00 | bench, `test=latency` |
-| Line and branch coverage | 90% each | 100% and 100% at both levels | R25 |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R25 |
-| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R25 |
+| Line and branch coverage | 90% each | 100% and 100% at both levels | R26 |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | R26 |
+| Mutants caught (tile) | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | R26 |
 | Tile setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | -0.312 ns (TNS -3.789, 22 endpoints), hold met | R25 (as R22), open |
-| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns, no failing endpoint, hold met | R25 |
-| Global route overflow | none | 0 at both levels | R25 |
+| Top setup slack, global route, slow corner | no worse than -0.1 ns before detailed routing | +0.002 ns, no failing endpoint, hold met | R26 |
+| Global route overflow | none | 0 at both levels | R25 (tile), R26 (top) |
 | Tile detailed route | no marker | 0 markers after the first pass's iteration 7, one antenna round, none left; the ECO's route 0 markers | R25 (as R22) |
-| Top detailed route | no marker | 0 markers after the first pass; two antenna rounds, none left; the ECO's route and its hold round's route 0 markers | R25 |
-| Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R25 |
-| Top slack, extracted at maximum RC | no negative slack | setup +0.115 ns (flow), +0.115 ns (sign-off, func slow); hold +0.050 ns at fast (flow), +0.057 ns (sign-off) | R25 |
-| Top and tile registers clocked together | within 300 ps | flat timing of both levels: largest skew across the levels 0.392 ns at slow (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`), 0.193 ns at fast; sign-off's port skew of the top's registers 0.423 ns against its 0.5 | R25, open |
-| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | sign-off: tile 0.058%, top 0.172%, over their pins; own estimate at 10% activity: tile 0.82% VDD, 0.70% VSS, top 0.83% VDD, 0.64% VSS, and 1.65% VDD, 1.34% VSS at the tile's cells | R25 (own figures are estimates) |
-| DRC, LVS | clean | clean at both levels: the tile with the kit's main and extra rules, the top without the extra rules (over 10,000 cells), density not checked at either | R25 |
-| Antennas | clean | sign-off's check on the databases: none at either level (it does not see inside the tile or the SRAMs). Own check on the top's GDS, with the tiles and SRAMs inside: 4 gates over the limit of 200, none of them at an SRAM input: a gate inside u_tile2 on the tile input `fetch_data[64]` at 511.2 (its top-level route runs 254 um up Metal2 from the pin, and the pin's diode joins it only through Metal3), and three top-level gates at 200.4 to 203.4 | R25, open |
-| Netlist against RTL | equal | passes at both levels | R25 |
+| Top detailed route | no marker | 0 markers after the first pass; two antenna rounds, none left; the ECO's route and the route of its near-limit diodes 0 markers; the hold round found nothing to repair | R26 |
+| Tile slack, extracted at maximum RC | no negative slack | setup +0.256 ns (flow), +0.262 ns (sign-off, func slow); hold +0.016 ns at fast (flow), +0.015 ns (sign-off) | R25 (flow), R26 (sign-off) |
+| Top slack, extracted at maximum RC | no negative slack | setup +0.063 ns (flow), +0.076 ns (sign-off, func slow); hold +0.021 ns at fast (flow), +0.028 ns (sign-off) | R26 |
+| Top and tile registers clocked together | within 300 ps | flat timing of both levels: largest skew across the levels 0.385 ns at slow (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`), 0.191 ns at fast; sign-off's port skew of the top's registers 0.429 ns against its 0.5 | R26, open |
+| Static IR drop | tile 1.0%, top 2.0% (3.0% at the tile's cells under the top) | sign-off: tile 0.058%, top 0.172%, over their pins; own estimate at 10% activity: tile 0.82% VDD, 0.70% VSS, top 0.83% VDD, 0.64% VSS, and 1.65% VDD, 1.34% VSS at the tile's cells | R26 (own figures are estimates) |
+| DRC, LVS | clean | clean at both levels: the tile with the kit's main and extra rules, the top without the extra rules (over 10,000 cells), density not checked at either | R26 |
+| Antennas | clean | sign-off's check on the databases: none at either level. Own check on the top's GDS, with the tiles and SRAMs inside and a diode counted only from the layer that joins it: no marker on any of the kit deck's 31 rules | R26 |
+| Netlist against RTL | equal | passes at both levels | R26 |
 | Registers per tile (`NUM_REGS`) | 12 planned, 8 to 16 accepted | 8 built | R25 |
 | Tile size | about 18,000 cells (estimate) | 38,667 logic cells (49,048 with synthesis buffers), 48,208 placed at the end | R25 |
-| Top's own size | about 11,000 cells (estimate) | 16,564 cells at global route, 2,380 of them antenna diodes | R25 |
+| Top's own size | about 11,000 cells (estimate) | 16,564 cells at global route, 2,380 of them antenna diodes | R26 |
 | Utilization, tile | 58% start | 46.9% placed, 51.6% at global route | R25, open |
-| Utilization, top | 52% start | 43.5% placed, 45.4% at global route, counted outside the tile row | R25, open |
+| Utilization, top | 52% start | 43.5% placed, 45.4% at global route, counted outside the tile row | R26, open |
 | Channels between tiles | at most 30 um | 29.76 um | R16 |
 
 The flow times the slow corner on the extraction scaled by 1.12 and the
@@ -100,7 +103,7 @@ Closed:
 - RTL of every unit at full size, frozen (commit 421fe4b).
 - Reference model and self-checking testbench, all runs passing on the
   RTL, with 100% line and branch coverage at both levels.
-- The tile, signed off: R25's `signoff run` reads SIGNOFF PASS (27 checks
+- The tile, signed off: R26's `signoff run` reads SIGNOFF PASS (27 checks
   passed, among them slack in every mode and corner, routing, antenna,
   DRC, LVS, clocks, electrical, drop, equiv, rtl, gatesim, mutants and
   coverage). DRC ran the kit's main and extra rules; the density rules,
@@ -111,58 +114,65 @@ Closed:
   (the top's accounts for the tiles' insertion delay), global routes
   without overflow, detailed routes without a marker, antenna rounds,
   ECO on extraction scaled to sign-off's RC corners, fill, GDS, and the
-  views (the tile's abstract and a Liberty view for each corner, each
-  written in a run of its own; the top's GDS, abstract, Liberty,
-  netlist, SPEF and SDC).
+  views (the tile's abstract, with antenna values on each signal pin, and
+  a Liberty view for each corner, each written in a run of its own; the
+  top's GDS, abstract with antenna values, Liberty, netlist, SPEF and
+  SDC).
+- Antennas on the top's GDS, with the tiles and SRAMs inside (own script,
+  `make own-antenna`): no marker on R26's GDS, with a diode counted only
+  from the layer that joins it. The tile's abstract now gives each
+  input's gate, so `check_antennas` at the top sees a tile input whose
+  diode joins only above the route's own metal, and after the top's ECO a
+  diode goes beside each gate within 5% of the limit (26 in R26).
 - Own scripts with bad inputs that each rejects: flat timing across the
   levels, supply drop at the tile's cells, scan shift through every
   chain, a four-state simulation in Icarus, the floorplan and slice
   checks, and the antenna ratios on the top's GDS (`make own-checks`,
   `make own-cases`, `make xprop`, `make xprop-cases`, and the antenna
-  case in `make check`). On R25's final databases the drop
+  case in `make check`). On the final databases (R26's top, R25's tile)
+  the drop
   (own estimate, 1.65% at the tile's cells against 3.0%), scan shift (all
   22 chains), the four-state simulation (with its test-mode phase), and
-  the floorplan and slice checks pass, the floorplan check with the two
-  utilization rows open; every bad input is rejected (four own cases
-  and four four-state cases in that run; the floorplan check's six
-  settings cases, three database cases and the antenna case in CI); flat
-  timing fails on skew and the antenna check on four gates (open,
-  below).
+  the floorplan and slice checks and the antenna check pass, the
+  floorplan check with the two utilization rows open; every bad input is
+  rejected (four own cases and four four-state cases in that run; the
+  floorplan check's six settings cases, three database cases and the
+  antenna case in CI); flat timing fails on skew (open, below).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- The top's sign-off reads SIGNOFF OPEN: 29 checks passed, among them slack in every mode and corner, clocks (port skew 0.423 ns, clock slew 96.8 ps), DRC, LVS, levels, drop, electrical, antenna, mutants and coverage, and gatesim open. The two open items
+- The top's sign-off reads SIGNOFF OPEN: 29 checks passed, among them slack in every mode and corner, clocks (port skew 0.429 ns, clock slew 94.9 ps), DRC, LVS, levels, drop, electrical, antenna, mutants and coverage, and gatesim open. The two open items
   are the gate-level runs of `core_reset`, in which the command's
   gate-level model holds the core reset low after `test_mode` rises with
   `rst_n` high, against the netlist's logic (rows starting with `tool:`).
   The own four-state run in Icarus stands in: it passes the same case on
-  R25's final netlists, and its bad input for it is rejected.
-- Antenna ratios on the top's GDS (own script, `make own-antenna`):
-  four gates break the limit of 200 on R25's GDS, where sign-off's check
-  and `check_antennas` find none. One lies inside `u_tile2` on the tile
-  input `fetch_data[64]` (511.2 from Metal2): the top's route runs 254 um
-  up Metal2 from the pin, and the diode beside the pin joins it only
-  through a 3.4 um jog on Metal3. The other three are top-level gates at
-  200.4 to 203.4. The SRAM inputs, which R24's GDS showed at 227 on
-  Metal3, now pass with a diode beside each.
-- Flat timing across the levels (own script): register skew across the tile boundary 0.392 ns at slow against 0.300 in func mode (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`; 0.193 ns at fast). Setup (+0.139 ns at slow) and hold are met. The ECO balances each tile as one arrival, its view's mean insertion delay, while the tile's own registers spread round it.
+  R26's final netlists, and its bad input for it is rejected.
+- Flat timing across the levels (own script): register skew across the tile boundary 0.385 ns at slow against 0.300 in func mode (`u_core_reset.u_sync.sync_out_reg` to u_tile2's `u_vec.n_valid_reg`; 0.191 ns at fast). Setup (+0.098 ns at slow) and hold (+0.021 ns at fast) are met. The ECO balances each tile as one arrival, its view's mean insertion delay, while the tile's own registers spread round it.
 - Starting utilization (floorplan check): the tile 46.9% placed against
   58%, made taller for Metal3 tracks after runs R19 to R21 kept 66 to 91
   route markers in column s at 57%; the top 43.5% placed against 52%, its
   spine made taller (257.04 um) after R22's detailed route stalled at 41
   markers there.
-- In R25's `make signoff` the top's first sign-off run failed hold
-  (-0.017 ns at an SRAM's data pin, after the ECO's route), and the
-  target was stopped; the top was finished after the new hold round and
-  signed off and checked by the separate targets named above.
+- No single `make signoff` run has passed end to end. In R25's the top's
+  first sign-off run failed hold (-0.017 ns at an SRAM's data pin, after
+  the ECO's route) and the target was stopped. R26 rebuilt and checked
+  the top by the separate targets named above.
+- The installed `check_antennas` counts a macro pin's gate from the
+  abstract but not the pin's own metal (`ANTENNAPARTIALMETALAREA`); the
+  near-limit round after the ECO adds it, over the pin's smallest gate.
+- The GDS stream (`tile-gds`, `top-gds`) is remade by date, not by the
+  content of its inputs, and KLayout writes the date into the GDS. In a
+  new checkout the scripts are newer than an old GDS, so the tile's GDS
+  was streamed again in R26 from R25's database, and the tile's sign-off,
+  which the top's LVS and levels checks need on the same GDS, was run
+  again.
 - The tile is about twice the size the plan estimated. The locked planned
   size of the tile is 36,000 cells, twice the requirements' estimate of
   18,000, and the synthesized tile lies within the 1.5 times that the size
   check allows. The tile is also taller than the plan's 650 um, and the
   die taller than its 1,330 um (floorplan document, section 2.1).
 
-CI (`bash .ci/run`) passed on a clean clone of commit 2054ba4 with an empty
-HOME, in 16 minutes beside the antenna check's run; later commits change
-only text.
+CI (`bash .ci/run`) passed on a clean clone of commit ef460e4 with an empty
+HOME, in about 20 minutes beside the top's flow.
 
 ## Use
 
@@ -180,7 +190,8 @@ Each stage saves a database under `build/<level>/` and is rebuilt when the
 content of its inputs changes. The stages are `tile-synth` to `tile-gds` and
 `top-synth` to `top-gds` (`-floorplan`, `-scan`, `-pdn`, `-gpl`, `-place`,
 `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`; the top's `-eco`
-ends with a hold round), with `tile-views` and
+ends with diodes at the gates near the antenna limit and a hold round),
+with `tile-views` and
 `top-views` for the hand-off views. `make signoff` builds both levels to
 GDS with their views, runs `signoff run` on the tile beside the top's flow
 and then on the top, and then the own scripts (the antenna check on the
