@@ -171,8 +171,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   check allows. The tile is also taller than the plan's 650 um, and the
   die taller than its 1,330 um (floorplan document, section 2.1).
 
-CI (`bash .ci/run`) passed on a clean clone of commit ef460e4 with an empty
-HOME, in about 20 minutes beside the top's flow.
+CI (`bash .ci/run`) passed on a clean clone of commit 676ff75 with an empty
+HOME, in 13 minutes; later commits change only text.
 
 ## Use
 
