@@ -813,7 +813,8 @@ the tile (section 2.7), and only the plain fill cells fill the rows. Since
 the tile's abstract gives its inputs' gates, ``check_antennas`` sees a tile
 input whose diode joins the top's route only on a higher metal than the
 route's own. In run R26 the two antenna rounds after the detailed route
-found 118 and then 9 nets over the limit, of every kind, and left none.
+found 118 and then 9 nets over the limit and left none; how many of them
+were tile inputs was not recorded.
 
 After the ECO, ``repair_antennas`` takes no margin, and gates just under
 the limit in ``check_antennas`` read up to 1.9% over it on the GDS
